@@ -74,17 +74,21 @@ module sbl_way
   // --------------------------------------------------------------------------
   // Clearing pass
   // --------------------------------------------------------------------------
+  logic       cleared;
   logic       clear_write;
   logic [7:0] clear_row;
 
-  assign clear_write = rst_q & ~init_done;
+  assign clear_write = rst_q & ~cleared;
 
+  // init_done is a copy of cleared, so the port register drives the pin alone.
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       clear_row <= '0;
+      cleared   <= 1'b0;
       init_done <= 1'b0;
-    end else if (!init_done) begin
+    end else if (!cleared) begin
       clear_row <= clear_row + 8'd1;
+      cleared   <= &clear_row;
       init_done <= &clear_row;
     end
   end
@@ -190,8 +194,8 @@ module sbl_way
   logic read_fire;
   logic access_fire;
 
-  assign write_fire  = buffer_pending & buffer_write & init_done & ~(c3_valid & (c3_bank == buffer_bank));
-  assign read_fire   = buffer_pending & ~buffer_write & init_done & ~c3_valid;
+  assign write_fire  = buffer_pending & buffer_write & cleared & ~(c3_valid & (c3_bank == buffer_bank));
+  assign read_fire   = buffer_pending & ~buffer_write & cleared & ~c3_valid;
   assign access_fire = write_fire | read_fire;
 
   always_ff @(posedge clk) begin
@@ -257,7 +261,7 @@ module sbl_way
       c4_read  <= 1'b0;
     end else begin
       c4_valid <= c3_valid;
-      c4_live  <= c3_valid & init_done;
+      c4_live  <= c3_valid & cleared;
       c4_read  <= read_fire;
     end
   end

@@ -8,7 +8,7 @@ module sbl_clock_gate (
   output logic gclk
 );
 
-  ICGx1_ASAP7_75t_L u_icg (
+  ICGx1_ASAP7_75t_R u_icg (
     .CLK  (clk),
     .ENA  (en),
     .SE   (test_en),

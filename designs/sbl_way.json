@@ -1,0 +1,72 @@
+{
+  "top": "sbl_way",
+  "files": [
+    "rtl/sbl_pkg.sv",
+    "rtl/sbl_sram_sp.sv",
+    "rtl/sbl_clock_gate.sv",
+    "rtl/sbl_way_hash.sv",
+    "rtl/sbl_way_check.sv",
+    "rtl/sbl_way.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sbl_tb",
+    "files": [
+      "rtl/sbl_sram_2p.sv",
+      "rtl/sbl_sync.sv",
+      "rtl/sbl_reset.sv",
+      "rtl/sbl_ecc_enc.sv",
+      "rtl/sbl_stash.sv",
+      "rtl/sbl_lrn_queue.sv",
+      "rtl/sbl_learn_search.sv",
+      "rtl/sbl_learn.sv",
+      "rtl/sbl_keybuild.sv",
+      "rtl/sbl_vlan.sv",
+      "rtl/sbl_merge.sv",
+      "rtl/sbl_regs.sv",
+      "rtl/sbl_apb.sv",
+      "rtl/sbl.sv",
+      "tb/sbl_tb_pkg.sv",
+      "tb/sbl_tb_board.sv",
+      "tb/sbl_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_way0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sbl_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/sbl_way.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,1158 @@
+=========================
+Burdock-SBL specification
+=========================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Burdock-SBL is the source-binding lookup engine of one ingress pipeline of a
+metro Ethernet switch. It takes at most one descriptor per cycle from the
+ingress parser, builds a 98-bit key of source MAC, source IPv4 address, VLAN
+and ingress port, and searches a four-way cuckoo table and an 8-entry stash
+for it. A fixed number of cycles later it returns a 36-bit verdict (permit,
+drop or copy to the CPU, hit location and reason). A learning engine adds and
+deletes bindings from a 128-bit command port while lookups go on, and a
+32-bit APB port on its own clock loads tables and reads status. The chip holds
+two engines, one for each ingress pipeline.
+
+The design has two levels. The top level ``sbl`` holds the key builder with the
+per-VLAN inspection table, the stash, the verdict merge, the learning engine
+and its command queue, the APB block and three SRAMs. It instantiates the
+hardened partition ``sbl_way`` four times, once for each cuckoo way. Each
+partition holds eight banks of 256x128 SRAM with its own hash, bank arbiter,
+check and compare stages. The partition is hardened once and placed four
+times.
+
+The main figures of the design are listed below.
+
+=================================  =========================================
+Item                               Value
+=================================  =========================================
+Process                            ASAP7, SS 0.63 V 100 C for setup
+Core clock ``clk``                 941 ps (1.0625 GHz)
+APB clock ``pclk``                 10.0 ns, asynchronous to ``clk``
+Lookup rate                        one per cycle at most, 0.56 sustained
+Latency, descriptor to verdict     11 cycles at the ports
+Table capacity                     4 ways x 8 banks x 256 rows, 8,192 keys
+Stash                              8 entries
+Learning rate                      one insertion per 128 cycles at 0.56
+Learn queue                        128 commands
+Cells (estimate)                   20,000 per partition, 15,000 at the top
+SRAM macros                        35
+=================================  =========================================
+
+The names below are fixed. Constraints, scripts, limits and documents use
+them as written.
+
+==============================  ============================================
+Item                            Name
+==============================  ============================================
+Levels                          ``sbl`` (top), ``sbl_way`` (partition)
+ECO configurations              ``sbl_eco``, ``sbl_way_eco``
+Partition instances             ``u_way0`` (north-west), ``u_way1``
+                                (north-east), ``u_way2`` (south-west),
+                                ``u_way3`` (south-east)
+Clocks                          ``clk``, ``pclk``
+Resets                          ``rst_n`` (synchronous to ``clk``),
+                                ``presetn`` (synchronous to ``pclk``),
+                                both active low
+Modes                           ``func``, ``shift`` (both clocks at
+                                10.0 ns, ``scan_en`` = 1)
+Top port prefixes               ``desc_``, ``vrd_``, ``lrn_``, ``lst_``,
+                                ``apb_``, ``scan_``
+Partition port prefixes         ``srch_``, ``acc_``, ``res_``, ``rd_``,
+                                ``cfg_``, ``init_``, ``scan_``
+Sizing parameter                ``BANKS_PER_WAY`` in package ``sbl_pkg``
+Wrappers                        ``sbl_sram_sp``, ``sbl_sram_2p``,
+                                ``sbl_clock_gate``, ``sbl_sync``
+==============================  ============================================
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan
+flip-flop has an asynchronous reset. The chip's reset controller delivers
+``rst_n`` and ``presetn`` already synchronized to their clocks. The ports
+themselves, their timing and the outcome of requests that meet are specified
+in the Burdock-SBL interface specification.
+
+Data formats
+============
+
+Descriptor and key
+------------------
+
+The descriptor is 118 bits wide. The key is ``desc_data[117:20]``, so the
+table key keeps the order of the descriptor fields.
+
+============  ==========  =====  ===========  ==========================
+Field         Descriptor  Width  Key          Use
+============  ==========  =====  ===========  ==========================
+``src_mac``   [117:70]    48     [97:50]      source MAC
+``src_ip``    [69:38]     32     [49:18]      source IPv4 or ARP sender
+``vlan``      [37:26]     12     [17:6]       VLAN
+``port``      [25:20]     6      [5:0]        ingress port
+``class``     [19:16]     4                   frame class
+``tag``       [15:0]      16                  returned in the verdict
+============  ==========  =====  ===========  ==========================
+
+The frame classes are coded as follows. Every other value is OTHER.
+
+=====  ======  ===================================
+Code   Class   Frame
+=====  ======  ===================================
+1      IPV4    IPv4 frame
+2      ARP     ARP frame
+3      DHCP    DHCP frame from a client
+=====  ======  ===================================
+
+Table entry
+-----------
+
+A table entry is one 128-bit word, laid out as below. The 120 data bits are
+protected by a Hsiao (128,120) SEC-DED code, whose columns are given in
+section 5. An all-zero word is an invalid entry with correct check bits.
+
+==========  =====  ===================================================
+Bits        Width  Field
+==========  =====  ===================================================
+[97:0]      98     key
+[98]        1      valid
+[99]        1      static
+[107:100]   8      lease stamp, the epoch at which the entry was written
+[119:108]   12     reserved, written as zero
+[127:120]   8      check bits
+==========  =====  ===================================================
+
+Verdict
+-------
+
+The verdict is 36 bits wide. It carries the descriptor's tag, so verdicts can
+be matched to descriptors, and they leave in descriptor order.
+
+==========  =====  ===================================================
+Bits        Width  Field
+==========  =====  ===================================================
+[35:20]     16     ``tag`` of the descriptor
+[19:18]     2      ``action``
+[17]        1      ``hit``, the lookup result is HIT
+[16:3]      14     ``location`` of the entry found
+[2:0]       3      ``reason``
+==========  =====  ===================================================
+
+The location field is {stash, way[1:0], bank[2:0], row[7:0]}. For a stash
+entry the stash bit is 1, way and bank are 0 and the row holds the stash index
+(0 to 7). The learn status uses the same layout.
+
+The action and reason codes are listed below. Codes not listed are never
+produced.
+
+====  ==============  ====  ========  ===========================================
+Code  Action          Code  Reason    Meaning
+====  ==============  ====  ========  ===========================================
+0     PERMIT          0     NONE      the frame class is not inspected
+1     DROP            1     HIT       the binding is present and live
+2     COPY (to CPU)   2     MISS      no binding for the key
+\                     3     EXPIRED   the binding is present but its lease ran out
+\                     4     ECC       no match, and an entry read had a double error
+\                     5     DHCP      DHCP frame on a VLAN with DHCP inspection
+====  ==============  ====  ========  ===========================================
+
+Verdict policy
+--------------
+
+The VLAN inspection table holds 256 words of 64 bits, 16 VLANs to a word. The
+word address is ``vlan[11:4]`` and the VLAN's nibble is bits
+[4n+3:4n] with n = ``vlan[3:0]``. In the nibble, bit 0 enables source guard
+(SG), bit 1 ARP inspection (AI) and bit 2 DHCP inspection (DI). Bit 3 is
+reserved.
+
+The lookup result is formed over the stash and ways 0 to 3, taken in that
+order:
+
+* HIT, when some source reports a match that has not expired. In the stash only
+  dynamic entries can expire.
+* EXPIRED, when there is no HIT and some source reports a match that has
+  expired.
+* ECC, when no source matches and some way reports an uncorrectable entry.
+* MISS otherwise.
+
+The verdict follows from the frame class, the VLAN's enables and the lookup
+result as in the table below. The first row that applies is taken.
+
+=====  ========  =============  ========  ========
+Class  Enable    Lookup result  Action    Reason
+=====  ========  =============  ========  ========
+DHCP   DI = 1    any            COPY      DHCP
+IPV4   SG = 1    HIT            PERMIT    HIT
+IPV4   SG = 1    EXPIRED        DROP      EXPIRED
+IPV4   SG = 1    ECC            COPY      ECC
+IPV4   SG = 1    MISS           DROP      MISS
+ARP    AI = 1    HIT            PERMIT    HIT
+ARP    AI = 1    EXPIRED        DROP      EXPIRED
+ARP    AI = 1    ECC            COPY      ECC
+ARP    AI = 1    MISS           DROP      MISS
+other  any       any            PERMIT    NONE
+=====  ========  =============  ========  ========
+
+The ``hit`` bit and the location come from the lookup in every row, also
+where the class is not inspected. The location is that of the first HIT in
+merge order, else that of the first expired match, else 0. During the clearing
+pass after a core reset the enables read as 0 and the ways miss, so every
+verdict is PERMIT with reason NONE.
+
+Learn command and status
+------------------------
+
+A learn command is 128 bits wide, laid out as below.
+
+==========  =====  ===================================================
+Bits        Width  Field
+==========  =====  ===================================================
+[127:126]   2      opcode: 01 add, 10 delete, 00 and 11 invalid
+[125]       1      static flag of an add
+[124:117]   8      command tag, returned in the status
+[116:98]    19     reserved, ignored
+[97:0]      98     key
+==========  =====  ===================================================
+
+Each command gives exactly one 32-bit status, in command order.
+
+==========  =====  ===================================================
+Bits        Width  Field
+==========  =====  ===================================================
+[31:24]     8      command tag
+[23:20]     4      result
+[19:14]     6      zero
+[13:0]      14     location, laid out as in the verdict
+==========  =====  ===================================================
+
+The result codes are listed below. The location is where the key is held, or
+for a delete where it was held. It is 0 for the other results.
+
+====  ==========  ===========================================================
+Code  Result      Meaning
+====  ==========  ===========================================================
+0     ADDED       new entry written in a way
+1     UPDATED     key present in a way or the stash, rewritten in place with
+                  the new static flag and the current epoch as stamp
+2     STASHED     no path to a free slot, key placed in the stash
+3     REJECTED    no path and the stash full, nothing written
+4     DELETED     entry cleared in a way or the stash
+5     NOT_FOUND   delete of a key that is not present
+6     INVALID     opcode 00 or 11, nothing done
+====  ==========  ===========================================================
+
+Lookup pipeline
+===============
+
+Stages
+------
+
+A lookup passes the stages below, one per cycle. Stage c0 is the descriptor
+register at the west edge and c10 the verdict register at the east edge.
+
+=====  =====  ==================================================================
+Stage  Level  Work
+=====  =====  ==================================================================
+c0     top    descriptor register, VLAN table address
+c1     top    key register, one copy beside each partition's pins, VLAN read
+c2     way    search input register, stash compare at the top
+c3     way    hash index register (bank and row)
+c4     way    SRAM read of the bank owned by this lookup
+c5     way    read-data register after the 8-to-1 bank select
+c6     way    SEC-DED check and correction register
+c7     way    compare stage (key, valid, lease) and result register
+c8     top    result input register beside each partition's pins
+c9     top    verdict merge and policy register
+c10    top    verdict register
+=====  =====  ==================================================================
+
+The latency from the descriptor register to the verdict register is
+10 cycles, against the specification's limit of 13, so three cycles stay in
+reserve for timing fixes. At the ports the verdict appears 11 cycles after
+its descriptor is presented. Every partition input goes straight into a
+register and every output comes straight from one, on both sides of the
+boundary.
+
+Hash
+----
+
+Each way maps the key to a 16-bit index h by a keyed linear map over GF(2).
+The 16x98 matrix M of a way is expanded from the way's 64-bit seed.
+
+.. code-block:: text
+
+   h[r]    = XOR over c of (M[r][c] AND key[c]),  r = 0..15, c = 0..97
+   M[r][c] = seed[a(r,c)] XOR seed[b(r,c)]
+   row     = h[7:0]
+   field   = h[15:8]
+   bank    = (field x BANKS_PER_WAY) >> 8
+
+The tap positions a and b come from a fixed integer mix of r and c, given by
+the functions ``hash_mix``, ``hash_tap_a`` and ``hash_tap_b`` of package
+``sbl_pkg``. Only the seed is an input of the partition, so one hardened
+partition serves every way. The four seeds are constants of ``sbl_pkg`` tied
+to ``cfg_seed`` of each instance at the top. The bank reduction spreads the
+256 field values evenly over 6 or 7 banks as well as over 8.
+
+The seeds must meet the rank conditions below, so that keys which share a
+bucket in some ways are spread in the others, and addresses that differ only
+in their low bits spread over the rows and banks of every way.
+
+* The four matrices stacked have rank 64.
+* In each way, the matrix restricted to the low 16 bits of the MAC
+  (``key[65:50]``) has rank 16, and so has the matrix restricted to the low
+  16 bits of the IP address (``key[33:18]``).
+* In each way, the 11 index bits used at 8 banks (row bits h[7:0] and the top
+  three field bits h[15:13]) have rank 11 over the low 11 bits of the MAC,
+  over the low 11 bits of the IP address, and over both counting together
+  (the sum of the two column sets).
+
+A seed that only adds a constant to the index, or four matrices that are
+sums of two, fail these conditions. The model seed check tests them on the
+package seeds, and at 6 and 7 banks also the spread of counting key sets.
+
+Compare and merge
+-----------------
+
+The compare stage of each way reports, for the entry read:
+
+* a match (``res_match``), when the entry is valid, its key is equal to the
+  search key and it has no double-bit error,
+* an expiry (``res_expired``), when the entry is valid, has no double-bit error
+  and (epoch - stamp) mod 256 exceeds the lease limit, independent of the match,
+* a free slot (``res_free``), when the entry is not valid and has no double-bit
+  error.
+
+The frozen design applies the lease rule to static entries too. A later change
+to the compare stage, made as an ECO on the partition's database with outline
+and pins unchanged, makes ``res_expired`` ignore the lease of static entries,
+and nothing outside the partition changes with it. The stash applies the rule
+to dynamic entries only, as the ways will after that change.
+
+The merge takes the first hit in the order stash, way 0 to way 3, because a
+key can be present twice while it is moved.
+
+Learning engine
+===============
+
+Commands
+--------
+
+The learning engine runs one command at a time from the learn queue. It reads
+the table by probes, which it injects into the key register in cycles where
+c0 holds no descriptor, so lookups are never delayed. One probe searches all
+four ways and returns the four candidate entries on ``rd_data`` 7 cycles after
+the key register. Probes can be issued back to back and return in issue order.
+The engine writes the table only through the partitions' access ports, and a
+way entry is written only by the engine.
+
+An add probes the key and searches the stash.
+
+* A key present in a way or in the stash is rewritten in place (UPDATED), with
+  the new static flag and the current epoch as stamp. It is never copied.
+* Otherwise the first candidate in way order that is free or expired is
+  written (ADDED). Expired entries are overwritten, never moved.
+* Otherwise the engine searches breadth first to depth two. It probes the four
+  occupants, each of which has three alternate slots, and then the occupants
+  of those twelve alternates, 17 probes at most. A free or expired slot ends a
+  path. The moves are made from the deepest level upwards, at most three
+  writes.
+* A key with no path goes into the stash (STASHED), and a full stash rejects
+  the add (REJECTED).
+
+An entry reported with ``res_ecc_fail`` is never moved and never lies on a
+path, and its slot is never a destination. A delete probes the key and
+searches the stash. A matching way entry is overwritten with the all-zero
+word and a matching stash entry is cleared (DELETED). Otherwise the status is
+NOT_FOUND. Between commands every key is held in one place only.
+
+Ordering rules
+--------------
+
+The rules below keep every bound key visible to every lookup while entries
+move.
+
+====  ========================================================================
+Rule  Statement
+====  ========================================================================
+R1    A lookup or probe owns its bank in c4. An access waits for another cycle.
+R2    A move writes the destination before the source is overwritten. The next
+      write of a command is issued only after ``acc_done`` of the previous one.
+R3    Only the engine writes the table, one command at a time, so its probe
+      results stay true until its own writes.
+R4    A stash entry is cleared only after its table copy is written
+      (``acc_done`` seen).
+R5    A duplicate hit is legal during a move and is resolved by the merge
+      order.
+====  ========================================================================
+
+Stash drain
+-----------
+
+The stash drains under a backlog as well as in idle time. After every eighth
+completed command, while the stash holds entries, the engine makes one attempt
+on the oldest entry.
+
+* An expired dynamic entry is deleted and counted as aged.
+* Otherwise the engine runs the add search for its key without the stash as
+  fallback. On success it writes the path, then clears the stash entry (R4).
+* On failure the entry moves to the back of the stash order. Entries keep
+  their index, and only the order is kept separately.
+
+Aging pass and lease bound
+--------------------------
+
+The aging pass runs while CTRL.aging_en is set. One step is an access read of
+one (bank, row) in all four partitions in parallel, and every partition that
+reports ``res_expired`` without ``res_ecc_fail`` gets an all-zero write at that
+location. The same step checks stash entry (step mod 8) and clears it if it is
+valid, dynamic and expired. Rows are taken 0 to 255 within bank 0, then
+bank 1, up to bank ``BANKS_PER_WAY`` - 1, and then the pass wraps. A pass is
+256 x ``BANKS_PER_WAY`` steps, 2,048 at 8 banks. The pass acts on the
+partition's own ``res_expired``, so static entries are deleted in the frozen
+design and kept after the ECO.
+
+The epoch advances by one every EPOCH_PERIOD cycles. The bound on the epoch
+period P and the lease limit L is derived as follows.
+
+1. An entry with stamp s is reported expired while its age (e - s) mod 256
+   lies in L+1 to 255. This window lasts 255 - L epoch steps, that is
+   (255 - L) x P cycles. At age 256 the entry reads as fresh again and would
+   never be freed.
+2. One aging step follows every command, and steps run back to back when the
+   queue is empty. At the rated load of 0.56 lookups per cycle a command, a
+   drain attempt and an APB entry operation together take less than
+   256 cycles, so steps are at most 256 cycles apart and a pass takes at most
+   D = 256 x 256 x ``BANKS_PER_WAY`` cycles (524,288 at 8 banks).
+3. Expired entries are overwritten and never moved, so an entry keeps one
+   location for the whole of its expired window. The pass returns to every
+   location within D, so one pass in the window is enough. If expired
+   entries could be moved, a move could carry one behind the pass pointer in
+   every pass.
+4. One epoch period of the window is kept as margin. It covers the epoch's
+   registers on the way to the partitions, the time between an access read
+   and its delete write, and an entry that expires during its own move.
+
+The bound is therefore
+
+.. code-block:: text
+
+   P x (254 - L) >= 256 x 256 x BANKS_PER_WAY cycles
+
+with L at most 127, since LEASE_LIMIT is 7 bits wide. At 8 banks and
+L = 127, P must be at least 4,129 cycles (3.9 us). The hardware does not check
+the bound. Above the rated load the pass slows down, and software must allow
+for that in its choice of P. Stash entries are checked every 8 steps, far
+inside the window.
+
+Order of work
+-------------
+
+At each command boundary the engine takes, in this order: a pending APB entry
+operation, a drain attempt when one is due, the next command, and an aging
+step when the queue is empty. One aging step follows every command. APB reads
+and writes of table and stash entries therefore see the table between whole
+commands.
+
+Learning rate
+-------------
+
+A depth-two add needs at most 17 probes and three writes. At 0.56 lookups per
+cycle a c0 slot is free for a probe in 2.3 cycles on average, so the worst add
+takes about 80 cycles against the 128 required. Stash reinsertion and aging
+add about 15 cycles to the mean. Learning needs idle lookup cycles, and a
+descriptor stream that fills every cycle stops it. APB table and VLAN
+accesses then wait until they time out.
+
+Error correction
+================
+
+Every table entry carries 8 Hsiao check bits. Data bits 0 to 55 take the 56 weight-3 columns, bits 56 to 111
+the 56 weight-5 columns and bits 112 to 119 the 8 weight-7 columns, each class
+in increasing numeric order (function ``ecc_column`` of ``sbl_pkg``). Check
+bit j is the XOR of the data bits whose column has bit j set, and its own
+column is the unit vector of bit j.
+
+The behaviour is as follows.
+
+* The top encodes every word that the engine writes. A moved entry is written
+  from the corrected read data, so a move also removes a single-bit error.
+* Each partition checks every word read in c6. A single-bit error anywhere in
+  the 128 bits is corrected and reported by ``res_ecc_corr``. The corrected
+  word is returned, check bits included.
+* A double-bit error is reported by ``res_ecc_fail``. Such a word never
+  matches, is never free, never expires and is never moved, and ``rd_data``
+  carries the raw word.
+* Words are not written back on a read. A corrected error stays in the SRAM
+  until the entry is next written.
+* CNT_ECC_CORR and CNT_ECC_FAIL count the lookups, probes and access reads in
+  which at least one way reports the error.
+* The stash is held in flip-flops and has no check bits.
+
+An entry with a double-bit error stays in the table until software rewrites
+it through the APB entry operation. The lookup of its key gives reason ECC
+with location 0 for an inspected class. The design keeps no record of the
+location, which software finds by reading the table. The raw write of the
+entry operation stores all 128 bits as given, to inject errors in tests.
+
+Registers
+=========
+
+Register map
+------------
+
+All registers lie in the core domain and every access crosses the handshake
+of section 8. They are reset by a core reset only. The address is a byte
+address, and bits [1:0] are ignored. Unmapped offsets read 0 and ignore
+writes, without an error. In the access column, WC means that a write of any
+value clears the register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 15 8 12 56
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5342_4C01
+     - [31:0] design identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x1
+     - [0] aging_en
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x0
+     - [0] init_done (all partitions and the VLAN table), [1] engine busy
+       with a command, drain attempt or entry operation, [11:8] stash
+       entries used (0 to 8), [23:16] learn queue entries (0 to 128)
+   * - 0x00C
+     - EPOCH_PERIOD
+     - RW
+     - 0x0
+     - [31:0] ``clk`` cycles per epoch step, 0 stops the epoch. A write
+       restarts the period, so the first step follows it by P cycles.
+   * - 0x010
+     - LEASE_LIMIT
+     - RW
+     - 0x7F
+     - [6:0] lease limit, bit 7 reads 0
+   * - 0x014
+     - EPOCH
+     - RO
+     - 0x0
+     - [7:0] current epoch
+   * - 0x020
+     - CNT_LOOKUP
+     - RO, WC
+     - 0x0
+     - verdicts given
+   * - 0x024
+     - CNT_HIT
+     - RO, WC
+     - 0x0
+     - verdicts with ``hit`` = 1
+   * - 0x028
+     - CNT_DROP
+     - RO, WC
+     - 0x0
+     - verdicts with action DROP
+   * - 0x02C
+     - CNT_ADD
+     - RO, WC
+     - 0x0
+     - statuses ADDED, UPDATED and STASHED
+   * - 0x030
+     - CNT_DELETE
+     - RO, WC
+     - 0x0
+     - statuses DELETED
+   * - 0x034
+     - CNT_REJECT
+     - RO, WC
+     - 0x0
+     - statuses REJECTED
+   * - 0x038
+     - CNT_AGED
+     - RO, WC
+     - 0x0
+     - entries deleted by the aging pass or by a drain attempt, in the ways
+       and the stash
+   * - 0x03C
+     - CNT_ECC_CORR
+     - RO, WC
+     - 0x0
+     - lookups, probes and access reads with a corrected error
+   * - 0x040
+     - CNT_ECC_FAIL
+     - RO, WC
+     - 0x0
+     - lookups, probes and access reads with a double-bit error
+   * - 0x050
+     - ENTRY_SEL
+     - RW
+     - 0x0
+     - [7:0] row, [10:8] bank, [12:11] way, [16] stash (row[2:0] is the
+       stash index)
+   * - 0x054 to 0x060
+     - ENTRY_DATA0 to 3
+     - RW
+     - 0x0
+     - 128-bit entry word, DATA0 = [31:0] up to DATA3 = [127:96]
+   * - 0x064
+     - ENTRY_CMD
+     - RW
+     - 0x0
+     - write [1:0] operation: 1 read, 2 write, 3 raw write. Read [8]
+       ecc_corr and [9] ecc_fail of the last entry read.
+   * - 0x070
+     - VLAN_SEL
+     - RW
+     - 0x0
+     - [7:0] VLAN table word
+   * - 0x074, 0x078
+     - VLAN_DATA0, 1
+     - RW
+     - 0x0
+     - 64-bit VLAN table word, DATA0 = [31:0]
+   * - 0x07C
+     - VLAN_CMD
+     - RW
+     - 0x0
+     - write [1:0] operation: 1 read, 2 write
+
+The counters are 32 bits wide and wrap. Writes to RO registers are ignored.
+
+Entry and VLAN operations
+-------------------------
+
+A write to ENTRY_CMD or VLAN_CMD starts an operation, and the APB write
+completes only when the operation is done. Operation 0, and operation 3 of
+VLAN_CMD, do nothing and complete at once.
+
+* Entry read copies the selected word into ENTRY_DATA0 to 3, corrected, or raw
+  on a double-bit error, and sets ENTRY_CMD[9:8].
+* Entry write stores ENTRY_DATA bits [119:0] with check bits computed by the
+  encoder. Raw write stores all 128 bits as given.
+* A stash read returns the entry in the table entry layout with check bits
+  from the encoder and both error flags 0. A stash write or raw write takes
+  key, valid, static and stamp from the data bits and ignores the check bits.
+* Entry operations run in the learning engine between commands. They wait for
+  the end of the clearing pass. The engine does not check that a written key
+  belongs at that location or is not held elsewhere, and a key written
+  outside its four candidate slots is never found.
+* An entry operation on a bank at or above ``BANKS_PER_WAY`` reads 0 and writes
+  nothing.
+* A VLAN operation needs a cycle with no descriptor in c0, because the VLAN
+  table is single-ported, and waits for the end of the clearing pass.
+
+Resets and initialization
+=========================
+
+Effect of each reset
+--------------------
+
+Either reset acts on its own domain only. The table below gives what each
+reset does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Logic
+     - Core reset (``rst_n``) alone
+     - APB reset (``presetn``) alone
+   * - Lookup pipeline
+     - valid bits cleared, descriptors in flight dropped without a verdict
+     - runs on
+   * - Stash
+     - all entries cleared
+     - kept
+   * - Learn queue and engine
+     - queue pointers, engine and pending statuses cleared, ``lrn_ready`` low
+       from the first cycle of reset
+     - runs on
+   * - Table banks and VLAN table
+     - cleared by the clearing pass after the reset
+     - kept
+   * - Registers, counters, epoch
+     - reset to the values of section 6
+     - kept
+   * - APB slave
+     - an access that needs the core ends with ``apb_slverr``
+     - reset, the transfer on the bus ends, a write in flight may still
+       take effect in the core
+   * - Crossing
+     - the core ignores requests until it has seen the request low
+     - no new request until the core reports the old one finished
+
+A reset of both domains does both. Every clock gate whose registers have a
+reset is enabled by that reset, so a synchronous reset acts behind a closed
+gate. Both clocks must run during either reset. ``rst_n`` is registered at the
+top (``rst_core_n`` for the top logic and ``rst_way_n`` for each partition)
+and again inside each partition. The descriptor input register is reset by
+the port itself, and ``lrn_ready`` is gated by the port, so both act in the
+first cycle.
+
+Minimum reset length
+--------------------
+
+Each reset must last until every clock, pipeline and handshake that it clears
+has seen it. The figures below are taken at the longest case of a two-stage
+synchronizer, one period of its destination clock to sample plus one period
+for the second stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Reset
+     - Step that must finish while the reset is held
+     - Time
+   * - ``rst_n``
+     - reset registered at the top and in the partition, then held one cycle
+     - 3 ``clk``, 2.8 ns
+   * - ``rst_n``
+     - ``rst_core_n`` registered, then sampled and passed by the two-stage
+       synchronizer into ``pclk``
+     - 1 ``clk`` + 2 ``pclk``, 20.9 ns
+   * - ``rst_n``
+     - APB side ends its transfer with ``apb_slverr`` and drops the request
+     - 1 ``pclk``, 10 ns
+   * - ``rst_n``
+     - dropped request sampled and passed by the synchronizer into ``clk``
+     - 2 ``clk``, 1.9 ns
+   * - ``rst_n``
+     - total of the last three steps, plus the sampling aperture
+     - 32.8 ns, under 34 ns
+   * - ``presetn``
+     - APB slave and its three synchronizers reset, request low
+     - 1 ``pclk``, 10 ns
+
+When ``rst_n`` is held this long, the handshake is at rest on both sides
+before the core leaves reset. The core then finds the request low at once and
+no request raised from a stale view of the core is left behind. An APB reset
+needs no help from the core, since the request falls with it and the core
+finishes any access that it had taken.
+
+Both resets must therefore be held for at least 4 ``pclk`` periods (40 ns),
+which is 43 ``clk`` cycles (40.5 ns). The same figure is taken for
+``presetn``, so one length serves the reset controller and the testbench. It
+applies to each reset alone and to both together, in any order of release.
+
+First transfer after a reset
+----------------------------
+
+The table below gives the first cycle in which each port accepts a transfer
+after a reset ends. Let t be the first ``clk`` cycle with ``rst_n`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Port
+     - After a core reset
+     - After an APB reset alone
+   * - ``desc_*``
+     - cycle t. Verdicts are PERMIT, NONE until the clearing pass ends.
+     - not affected
+   * - ``lrn_*``
+     - the first cycle with ``lrn_ready`` high, which rises no earlier than
+       t + 256 and no later than t + 264, after the clearing pass
+     - not affected
+   * - ``apb_*``
+     - an access whose setup phase begins 4 or more ``pclk`` cycles after
+       ``rst_n`` rises is served. Register accesses are served at once, and
+       table and VLAN accesses wait for the end of the clearing pass, about
+       26 ``pclk`` periods, well inside the timeout.
+     - a setup phase in the first ``pclk`` cycle with ``presetn`` high is
+       accepted and served once the crossing reports the core free
+       (at least 3 wait states)
+
+After a reset of both domains the core column holds. An APB access that
+begins in the first ``pclk`` cycle with ``presetn`` high is accepted, and it
+ends with ``apb_slverr`` if it sees the core still in reset.
+
+Clearing pass
+-------------
+
+After a core reset each partition writes zero to rows 0 to 255 of all its
+banks in parallel, which takes 256 cycles, and then raises ``init_done``. The
+top clears the 256 words of the VLAN table in the same way. STATUS.init_done
+is set when all four partitions and the VLAN table are done. During the pass
+the partitions force their search results to a miss, lookups are answered as
+from an empty table, ``lrn_ready`` stays low, and APB table, stash and VLAN
+operations wait. The top sends no access to a partition before its
+``init_done``.
+
+Clock-domain crossing
+=====================
+
+APB accesses cross into the core domain by a four-phase request and
+acknowledge handshake. ``req`` goes from ``pclk`` to ``clk``, and ``ack`` and
+``core_free`` go from ``clk`` to ``pclk``, each through an ``sbl_sync``
+two-stage synchronizer. The core's reset state (``rst_core_n``) reaches the
+APB side through a synchronizer of its own.
+
+The crossing is qualified. The address, write flag and write data are held in
+``pclk`` registers from the rise of ``req`` until the transfer ends, and the
+core copies them when it sees ``req``. The read data is held in a core
+register from the rise of ``ack`` until ``req`` falls, and the APB side takes
+it when it sees ``ack``. Both held buses have settled at least one
+destination period before they are sampled, so their paths are constrained
+as data-path-only maximum delays of one ``clk`` period instead of being false
+paths.
+
+``core_free`` is high when the core's request logic is idle and its
+synchronized ``req`` is low. The APB side raises a new ``req`` only when it
+sees ``core_free`` high and ``ack`` low. The rules for an access that is
+abandoned are these.
+
+* After a timeout the APB side ends the transfer with ``apb_slverr`` but keeps
+  ``req`` high until it sees ``ack``, then drops it. A timed-out write may
+  therefore still take effect.
+* After ``presetn`` the APB side's synchronizers of ``ack`` and ``core_free``
+  reset to the busy state, so no new request is raised until the core has
+  finished any old one.
+* After ``rst_n`` the core's synchronizer of ``req`` resets to high, so the
+  core serves nothing until it has seen ``req`` low. A request cut by a core
+  reset is never served late.
+* A core reset seen by the APB side ends any transfer with ``apb_slverr`` and
+  drops ``req`` at once, also after a timeout, because the core will not
+  acknowledge it.
+
+Verification of the learning engine
+===================================
+
+Reference model and testbench
+-----------------------------
+
+A Python reference model of the hash, the check bits, the verdict policy and
+the learning engine at transaction level comes before the RTL and writes test
+vectors for the testbench. The self-checking top-level testbench is written
+from this specification and the interface specification by an author other
+than the RTL's. Its scoreboard keeps the set of bindings and checks every
+verdict and status, allowing either outcome only in the windows that the
+interface specification declares free. The partitions are tested where they
+stand, by the top's testbench.
+
+The workload run offers exactly 14 descriptors in every 25 cycles and keeps
+the learn queue non-empty while the table fills to 85% and then holds that
+load with adds and deletes. It reports the verdicts per 1000 cycles, counted
+over whole 25-cycle periods of the steady window, at least 560 with every
+accepted descriptor answered, and the largest mean interval between completed
+adds over any 64 consecutive adds, at most 128. A rejected add fails the run.
+
+Murphi models
+-------------
+
+The relocation protocol is model-checked in Murphi before the learning
+engine's RTL is written. The models, what they check and what they leave out
+are described below.
+
+.. include:: model_checking.rst
+
+Memories
+========
+
+The design holds 35 SRAM macros of the ASAP7 platform. Their Liberty views
+are typical only, so their timing is derated by 10% and every figure that
+rests on them is an estimate. The project's own behavioural models are used
+in simulation, because a write must replace the word and the register file
+needs its real ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 8 14 20 14
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Timing (estimate)
+     - Power (estimate)
+   * - way banks
+     - ``fakeram_256x128``
+     - 32
+     - 16.72 x 84.0
+     - clock to output 218 ps, setup and hold 50 ps
+     - 4.0 mW each
+   * - VLAN inspection table
+     - ``fakeram_256x64``
+     - 1
+     - 16.72 x 42.0
+     - as above
+     - 2.5 mW
+   * - learn queue, two 64-bit halves
+     - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.6
+     - two-port, both ports on ``clk``
+     - 2.0 mW each
+
+Every macro has all its pins on one long edge, on M4, and blocks M1 to M4.
+The macros draw about 134.5 mW in all (estimate).
+
+Floorplan
+=========
+
+Die and partitions
+------------------
+
+The die is 364 x 324 um. The four partitions sit at its corners around a
+central cross. The horizontal bar of the cross is 48 um tall and holds the top
+logic and its three SRAMs. The vertical arms are plain channels 12 um wide,
+the most that the specification allows. Descriptors enter on the west and
+travel east along the bar to the key builder near the centre, and verdicts
+leave on the east. The placements are listed below, with the origin at the
+south-west corner of the die.
+
+===========  ===========  =================  ===========  ==============
+Block        Origin (um)  Size (um)          Orientation  Pins face
+===========  ===========  =================  ===========  ==============
+``u_way0``   (0, 186)     176 x 138          R0           south-east
+``u_way1``   (188, 186)   176 x 138          MY           south-west
+``u_way2``   (0, 0)       176 x 138          MX           north-east
+``u_way3``   (188, 0)     176 x 138          R180         north-west
+bar          (0, 138)     364 x 48                        
+north arm    (176, 186)   12 x 138                        
+south arm    (176, 0)     12 x 138                        
+===========  ===========  =================  ===========  ==============
+
+In its own orientation (as ``u_way0``) a partition has its eight banks in one
+row along the north edge, as four facing pairs. Each pair has its pins in a
+shared channel about 8 um wide. The logic fills a 52 um band along the south
+edge. All signal pins lie on the south edge in the east half, towards the die
+centre, so every copy has its banks on the outer edge and its pins at the
+centre. A cluster of spare cells (gates of each common kind and four
+flip-flops, inputs tied) sits beside the compare stage for the ECO.
+
+A pin channel carries about 406 nets (two read buses, the write bus shared by
+the pair, and two sets of address and control) against 388 vertical tracks on
+M3 and M5. The escape is therefore planned over the banks as well. No M5
+strap covers the 8 um of a bank next to its pins, which gives 720 tracks for
+the 406 nets. The global route of the first floorplan confirms this before
+the logic band is sized.
+
+In the bar, the VLAN table stands near the key builder west of the centre and
+the two queue halves near the foot of the north arm, where the learn port
+enters.
+
+Pins
+----
+
+The pins are placed as in the table below. Partition pins are given for
+``u_way0``. Pins keep a spacing of two tracks.
+
+=====================  ==========  =====  =================================
+Pins                   Edge        Count  Layers
+=====================  ==========  =====  =================================
+``desc_*``             west        119    M4, M6, within the bar
+``vrd_*``              east        37     M4, M6, within the bar
+``lrn_*``, ``lst_*``,  north       248    M7 above the partitions, M5 and
+``apb_*``, clocks and                     M7 within the arm, over about
+resets                                    60 um centred on the arm
+``scan_*``             south       129    M5, M7, at the foot of the arm
+partition signals      south       490    M5, about 47 um of the east half
+                                           (88 um)
+=====================  ==========  =====  =================================
+
+The clocks and resets lie at the centre of the north edge. The 248 north pins
+do not fit the 12 um arm at two-track spacing, so they spread over the
+partitions on M7, which the partitions do not use.
+
+Power grid
+----------
+
+Partitions use M1 to M6 for signals, with M1 and M2 rails, M5 and M6 straps
+and their supply pins on M6. The top routes signals up to M7 and carries power
+on M8 and M9 over the whole die, with M8 straps laid over the partitions' M6
+pins. The top is fed along its M9 straps under pads that stand for the chip's
+bump array, one VDD and one VSS bump in every 50 um square. The M8 and M9
+straps are 1.6 um wide and densest over the bank rows, where the macros alone
+draw about 2.2 W/mm2 (32 mW over the 176 x 84 um of a partition's bank row,
+estimate).
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add. A partition may drop 0.5% and the top 2.5%. The top takes the
+larger share because it carries the whole current from the bumps to the
+partitions' pins, while a partition's grid spans only 138 um.
+
+Clocking, clock gating and scan
+===============================
+
+``clk`` enters at the centre of the north edge and runs down the north arm to
+a root at the die centre. From there it feeds the top's tree along the bar and
+four short branches to the partitions' ``clk`` pins. Each partition has its own
+tree. The top drives each partition pin earlier by the partition's own
+insertion delay, read from its Liberty view, so that the boundary registers on
+both sides meet within the port skew limit. ``pclk`` has a small tree in the
+APB block.
+
+The SRAM clock pins hang on the register tree ahead of the registers that
+drive them, by at least 35 ps at the fast corner and about 60 ps at the slow
+one (estimate). The SRAMs ask for 50 ps of hold, and an offset of 30 ps at the
+slow corner would shrink to about 17 ps at the fast one, 8 to 14 ps short. The
+address and data paths into the SRAMs have the setup slack to give, and the
+read path gains the same amount. The hold buffers that remain are counted in
+the cell estimate.
+
+The partition's timing views are written from the routed database, one
+corner per session and from constraints without a driving cell on the inputs,
+and the boundary paths are closed in flat timing at the fast corner.
+
+Clock gates (``ICGx1`` behind ``sbl_clock_gate``, test enable from
+``scan_en``) sit on the pipeline stages by their valid bits, the stash
+entries, the search state of the learning engine and the register file. Full
+scan uses ``SDFHx1``, whose chains invert. No chain exceeds 250 flip-flops,
+and the plan fills each to 220 at most. Each clock domain has its own chains,
+so no lockup latch is needed, and no chain ends on the first stage of a
+synchronizer. The partition has eight chains, and the 32 partition chains go
+to top-level ports of their own. The top has 32 chains of its own, a count
+that is confirmed at first synthesis. Chains are stitched by location after
+the first global placement.
+
+Sizes and margins
+=================
+
+Timing budgets
+--------------
+
+A crossing between the top and a partition is register to register. The top
+side takes 60% of the period and the partition side 40%, so the partition's
+ports carry input and output delays of 0.6 x 941 = 565 ps. The same budget
+holds in all four placed contexts, because every copy has its pins at the die
+centre. The key, the access write data and the results are registered beside
+each partition's pins, so no top register drives more than one partition.
+
+The planned slow-corner delays of the main paths are listed below. The time
+available is the period less the outside delay and 28 ps of uncertainty, and
+for paths inside a level also less 5% for derates. The SRAM figures are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Path
+     - Planned
+     - Available
+   * - SRAM clock to output (218 ps plus 10%), bank select, read-data register
+     - 510 ps
+     - 870 ps
+   * - hash, 98-input AND-XOR tree
+     - 400 ps
+     - 870 ps
+   * - SEC-DED syndrome and correction
+     - 440 ps
+     - 870 ps
+   * - key compare and lease check
+     - 310 ps
+     - 870 ps
+   * - descriptor pin to register, after 330 ps outside
+     - 80 ps
+     - 580 ps
+   * - verdict register to pin, before 470 ps outside
+     - 100 ps
+     - 440 ps
+   * - learn pin down the north arm to register, after 420 ps outside
+     - 170 ps
+     - 490 ps
+   * - partition pin to register, after 565 ps outside
+     - 120 ps
+     - 350 ps
+   * - top register to partition pin, within the 565 ps budget
+     - 250 ps
+     - 540 ps
+
+Every path keeps at least 230 ps of slack in the plan. The widest margins lie
+on the SRAM read and the port paths, which leave room for the wire and buffer
+delay of the floorplan.
+
+Port electrical values
+----------------------
+
+The constraints use the electrical values below. The loads are the receiving
+register pin (about 0.6 fF) plus the wire to it at about 0.2 fF/um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Ports
+     - Value
+     - Reason
+   * - top inputs
+     - driving cell ``BUFx4_ASAP7_75t_R``, pin Y
+     - output buffer of the neighbouring block
+   * - top outputs
+     - load 6 fF
+     - 0.6 fF plus about 25 um of M4 and M5
+   * - partition inputs
+     - driving cell ``BUFx4_ASAP7_75t_R`` in the flow's constraints, none in
+       the constraints for the timing views
+     - the top's boundary register drives a buffer at the pin
+   * - partition outputs
+     - load 4 fF
+     - 0.6 fF plus about 15 um of wire
+   * - partition ports
+     - input and output delay 565 ps
+     - 60% of the period on the top side
+   * - clocks
+     - uncertainty 28 ps setup, 8 ps hold
+     - the specification's figures
+   * - cells and nets
+     - derate 5% early and late
+     - on-chip variation
+   * - SRAM macros
+     - derate 10%
+     - typical-only Liberty views
+
+The constraints are written in ps and fF, the units of the ASAP7 libraries.
+
+Cell estimate and banks per way
+-------------------------------
+
+The estimate is 20,000 cells per partition and 15,000 at the top, 95,000 in
+all. Cells are counted at the first synthesis. ``BANKS_PER_WAY`` is then set
+within 6 to 8 (6,144 to 8,192 bindings) to the value whose partition cell
+count comes nearest the estimate, with ties going to more banks for capacity.
+The plan is 8. The estimate is corrected in this document where the design
+stays off it.
+
+The die follows from the partitions. A partition's eight banks cover
+11,236 um2. With 20,000 cells of about 0.12 um2 on average (estimate), cells
+and macros take about 13,600 um2, which fills 56% of a 176 x 138 um
+partition. The width is set by the eight banks (133.8 um) and four pin
+channels of 8 um, plus keep-outs, and the height by the 84 um bank and the
+52 um logic band. The bar's 48 um are set by the 42 um VLAN table standing
+upright, with its keep-out. The die is then 2 x 176 + 12 = 364 um wide and
+2 x 138 + 48 = 324 um tall. Partition sizes are recomputed at RTL freeze from
+the measured cell area, so that each partition's cells and macros fill 56% of
+its core.
+
+Points settled by a second review of the plan
+=============================================
+
+A second review of the plan raised three cases, which are settled as follows.
+
+* The seed rank checks cover the index that is actually used. At 8 banks the
+  index is the 8 row bits and the top 3 field bits, and in every way it has
+  rank 11 over the low 11 bits of the MAC, over the low 11 bits of the IP
+  address, and over both counting together (section 3.2).
+* An abandoned APB access leaves no stale request. After a timeout or an APB
+  reset no new request is sent until the core reports the old access
+  finished (``core_free``) and ``ack`` is low. A timed-out write may still
+  take effect (section 8).
+* Expired entries are treated as free by the add search and overwritten, never
+  moved. Expired dynamic stash entries are deleted by the drain instead of
+  reinserted (sections 4.1 and 4.3).

@@ -1,0 +1,227 @@
+=======================
+Burdock-SBL plan review
+=======================
+
+.. sectnum::
+   :suffix: .
+
+Findings
+========
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. Only faults that could be shown with a failing case
+were kept. The plan was then fixed as listed below, and the specification
+describes the fixed design.
+
+The covered-by column names the testbench runs by their ``+test=`` names and
+the sign-off and flow checks by name. A run marked planned does not exist yet,
+so no finding is closed until its run passes. ``+test=findings`` replays the
+failing case of each functional finding as a directed test. Figures marked as
+modelled come from short random-hash models of the planned search, which are
+not part of the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - After a core reset an APB write loads VLAN word 200 in cycle 50, and
+       the clearing pass zeroes that word in cycle 200, so inspection is lost
+       for 16 VLANs. Rows not yet cleared still hit, and random SRAM words
+       read as errors.
+     - serious
+     - APB table and VLAN operations wait until every ``init_done`` and the
+       VLAN clear are done. The partitions force a miss while ``init_done``
+       is low.
+     - ``+test=resets`` (APB write and lookup in the first cycle allowed and
+       during the pass), ``+test=findings``, planned
+   * - 2
+     - A key in the stash still hits after a core reset and is reinserted
+       into the cleared table, because a synchronous reset does not act
+       behind a closed clock gate.
+     - serious
+     - The reset clears the stash valid bits, and every gated register with a
+       reset has its gate enabled by that reset.
+     - ``+test=resets`` from a random start state with stash entries,
+       ``+test=findings``, sign-off mutant on the stash reset, planned
+   * - 3
+     - Stash entries are reinserted only while the learn queue is empty, and
+       the workload keeps it full. At 85% load the stash fills after 1,084 to
+       5,000 delete-and-add pairs, and adds are rejected with 15% of the
+       slots free (modelled).
+     - serious
+     - After every eighth command one reinsertion attempt is made on the
+       oldest stash entry, which moves to the back of the stash order when
+       it fails.
+     - ``+test=workload`` (a rejected add fails the run, figure
+       ``insert_cycles``), planned
+   * - 4
+     - With stamp 10 and limit 100 an entry expires at epoch 111 and is live
+       again after the 8-bit wrap, so its slot is never freed. A dynamic
+       entry in the stash never expires, and its verdict changes when it is
+       reinserted.
+     - serious
+     - An aging pass of access reads deletes entries that report expiry, and
+       the stash applies the lease rule to dynamic entries. The
+       specification bounds the epoch period and the lease limit.
+     - ``+test=lease`` across an epoch wrap in a way and in the stash,
+       ``+test=findings``, ``+test=lease`` on the ECO configuration for
+       static entries, planned
+   * - 5
+     - An occupant with a double-bit error in its key is probed with the
+       garbled key and moved with fresh check bits. This creates a binding
+       that was never learned and loses the original.
+     - serious
+     - An entry with ``res_ecc_fail`` is never moved, never on a path, never
+       free, and is reported.
+     - ``+test=ecc`` with double-bit errors injected by APB raw writes, in
+       lookups, probes and moves, ``+test=findings``, planned
+   * - 6
+     - A top IR share of 2.0% fails with one feed point per bump at 50 um.
+       The PDK's reference case reads 2.7% at 1.6 W/mm2, and the bank rows draw
+       about 2.2 W/mm2 from the macros alone.
+     - serious
+     - The top is fed along its M9 straps under each pad, with 1.6 um M8 and
+       M9 straps densest over the bank rows, and the limit is split as 0.5%
+       in the partition and 2.5% at the top.
+     - signoff ir at both levels, planned
+   * - 7
+     - An 8 um pin channel between two facing banks carries about 406 nets
+       against 388 vertical tracks.
+     - serious
+     - The escape is planned over the banks, with no M5 strap on the 8 um of
+       a bank next to its pins (720 tracks), and checked at the first global
+       route.
+     - global route congestion map of the partition floorplan, recorded in
+       runs/, planned
+   * - 8
+     - ``lrn_ready`` is registered, so a command in the first cycle of a reset
+       is accepted and then lost with the queue pointers.
+     - minor
+     - ``lrn_ready`` is low from the first cycle of reset.
+     - ``+test=resets`` with reset asserted in a cycle with ``lrn_valid``
+       high, ``+test=findings``, planned
+   * - 9
+     - An APB access to the VLAN table waits forever when a descriptor
+       arrives in every cycle, and so does a table access behind a stalled
+       command.
+     - minor
+     - Such an access ends with ``apb_slverr`` after 64 ``pclk`` cycles.
+     - ``+test=apb`` at one descriptor per cycle with APB table and VLAN
+       accesses, ``+test=findings``, planned
+   * - 10
+     - The partition had no ``clk`` or ``rst_n`` port, and its pins are frozen
+       for the ECO.
+     - minor
+     - ``clk`` and ``rst_n`` are partition ports, and ``rst_n`` is registered
+       on both sides of the boundary.
+     - ``+test=resets`` (first lookup after reset), ``+test=findings``,
+       planned
+   * - 11
+     - Rank 22 for each pair of ways still allows four matrices that are
+       sums of two, so keys that share buckets in two ways share all four.
+     - minor
+     - Stacked rank 64 for the four 16x98 matrices, and rank 16 on the low
+       16 bits of the MAC and of the IP address in each way.
+     - model seed check, run and passing on the package seeds,
+       ``+test=keysets`` planned
+   * - 12
+     - For 6 banks, (b x 6) >> 3 on a 3-bit field loads banks 0 and 3
+       twice as often as the others.
+     - minor
+     - An 8-bit bank field, reduced by (field x banks) >> 8.
+     - model seed check at 6, 7 and 8 banks, run and passing
+   * - 13
+     - An access read of another bank in the cycle of a lookup needs a
+       second read path, and two words reach the read-data register.
+     - minor
+     - Access reads are made only in cycles with no lookup or probe at c4,
+       through the lookup's own stages.
+     - assertion in the partition (written), ``+test=apb`` with APB entry
+       reads under load, ``+test=findings``, planned
+   * - 14
+     - The workload offers exactly 560 descriptors per 1,000 cycles, and a
+       count over the whole run loses those still in flight and prints 559.
+     - minor
+     - The count is taken over whole 25-cycle periods of the steady window,
+       and every accepted descriptor must be answered.
+     - ``+test=workload``, planned
+   * - 15
+     - The 248 north pins do not fit in the 12 um arm at two-track spacing.
+     - minor
+     - The north pins span about 60 um centred on the arm, on M7 above the
+       partitions.
+     - floorplan check of pin sides and layers, planned
+   * - 16
+     - A 30 ps SRAM clock offset at the slow corner is about 17 ps at the
+       fast corner. Bank inputs are then 8 to 14 ps short of hold, which
+       takes up to 1,104 hold buffers per partition.
+     - minor
+     - An offset of at least 35 ps at the fast corner, and the hold buffers
+       that remain are counted in the cell estimate.
+     - signoff slack at FF, cell count after the clock tree, planned
+   * - 17
+     - The partition's timing views carry the clock port's driver in every
+       arc (25 ps), so the top reads boundary hold about 23 ps better than
+       flat timing does.
+     - minor
+     - Views are written from the routed database, one corner per session,
+       from constraints without a driving cell, and the boundary paths are
+       closed in flat timing at FF.
+     - flat timing at FF in both modes, planned
+
+Second review
+=============
+
+A second review of the fixed plan found three further failing cases. They are
+listed below with the change that settles each, which is now part of the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The rank checks on the low 16 bits of the MAC and of the IP address
+       say nothing about the 11 index bits that 8 banks actually use, so
+       hosts that count up in their low address bits can pile into few slots
+       of a way although every check passes.
+     - minor
+     - The index actually used (8 row bits and the top 3 field bits at
+       8 banks) must have rank 11 in every way over the low 11 bits of the
+       MAC, of the IP address, and of both counting together.
+     - model seed check, run and passing on the package seeds,
+       ``+test=keysets`` planned
+   * - 2
+     - After a timeout or an APB reset the APB side raises the next request
+       while the core is still busy with the old access or still holds its
+       acknowledge, so the new transfer takes the old answer.
+     - serious
+     - No new request is sent until the core reports the old access finished
+       (``core_free``) and the acknowledge is low. A timed-out write may still
+       take effect.
+     - ``+test=apb`` (timeouts followed by further transfers), ``+test=resets``
+       (APB reset in each cycle of a transfer), planned
+   * - 3
+     - When expired entries count as occupied and can be moved, an add can
+       carry an expired entry behind the aging pass, where it survives until
+       its age wraps and it reads as live again. A drain that reinserts an
+       expired stash entry does the same, and expired entries also keep
+       adds from the slots they hold.
+     - serious
+     - The add search treats expired entries as free and overwrites them,
+       never moving them. The drain deletes expired dynamic stash entries
+       instead of reinserting them.
+     - ``+test=lease``, planned

@@ -1,0 +1,39 @@
+# ============================================================================
+# 2_place.tcl : global placement, scan chains, spares, legal placement
+# ============================================================================
+source $::env(FLOW_DIR)/setup.tcl
+load_stage $build/1_floorplan.odb
+run_hook place
+
+# ----------------------------------------------------------------------------
+# First placement and scan chains
+# ----------------------------------------------------------------------------
+global_placement -skip_io -density $place_density
+source $flow_dir/scan_stitch.tcl
+source $flow_dir/$level.pins.tcl
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -routability_driven -density $place_density
+source $flow_dir/spare_cells.tcl
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legal placement
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_cell_placement
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_macros $macro_spacing
+check_supplies {VDD VSS}
+check_timing_setup
+
+estimate_parasitics -placement
+report_stage 2_place
+write_stage 2_place

@@ -1,0 +1,92 @@
+# ============================================================================
+# flow.mk : layout stages of sbl_way and sbl
+# ============================================================================
+ifndef PNR_RUN
+-include tools/tools.mk
+endif
+ifndef PNR_RUN
+$(error PNR_RUN is not set: tools/tools.mk names the place-and-route tool)
+endif
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD     ?= openroad
+PYTHON       ?= python3
+NUM_CORES    ?= 8
+HOOKS_DIR    ?= tools/hooks
+BUILD        ?= build
+
+LAYOUT_STAGES := 1_floorplan 2_place 3_grt
+
+# ----------------------------------------------------------------------------
+# Stage rules
+# ----------------------------------------------------------------------------
+# A stage reruns when the hash of its inputs changes. The hash file is
+# rewritten only when its content differs, so dates of unchanged inputs never
+# trigger a run. Each stage hashes the previous stage's hash file, so a change
+# travels down the chain.
+define hash_inputs
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); printf '%s\n' $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+define stage_env
+LEVEL=$(1) FLOW_DIR=flow BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+NUM_CORES=$(NUM_CORES) HOOKS_DIR=$(HOOKS_DIR) \
+NETLIST=$($(1)_NETLIST) SDC_FILE=$($(1)_SDC)
+endef
+
+FLOW_COMMON := flow/setup.tcl flow/checks.tcl flow/report.tcl flow/flow.mk
+
+define level_rules
+$(1)_DIR     := $(BUILD)/$(1)
+$(1)_NETLIST ?= $(BUILD)/$(1)/synth/$(1).v
+$(1)_SDC     ?= $(BUILD)/$(1)/synth/$(1).sdc
+
+$$($(1)_DIR)/1_floorplan.inputs: $$($(1)_NETLIST) FORCE
+	$$(call hash_inputs,$$($(1)_NETLIST) $$($(1)_SDC) $(FLOW_COMMON) flow/$(1).cfg.tcl \
+	  flow/1_floorplan.tcl flow/$(1).floorplan.tcl flow/$(1).pins.tcl flow/$(1).pdn.tcl flow/scan_swap.tcl \
+	  $$(wildcard $(HOOKS_DIR)/setup.tcl $(HOOKS_DIR)/floorplan.tcl) $$($(1)_EXTRA_INPUTS),\
+	  $(NUM_CORES) $(PLATFORM_DIR))
+
+$$($(1)_DIR)/2_place.inputs: $$($(1)_DIR)/1_floorplan.inputs FORCE
+	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/2_place.tcl flow/$(1).pins.tcl \
+	  flow/scan_stitch.tcl flow/spare_cells.tcl $$(wildcard $(HOOKS_DIR)/place.tcl))
+
+$$($(1)_DIR)/3_grt.inputs: $$($(1)_DIR)/2_place.inputs FORCE
+	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/3_grt.tcl \
+	  $$(wildcard $(HOOKS_DIR)/grt.tcl))
+
+$$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/1_floorplan.inputs
+	$$(call run_stage,$(1),1_floorplan)
+
+$$($(1)_DIR)/2_place.odb: $$($(1)_DIR)/2_place.inputs $$($(1)_DIR)/1_floorplan.odb
+	$$(call run_stage,$(1),2_place)
+
+$$($(1)_DIR)/3_grt.odb: $$($(1)_DIR)/3_grt.inputs $$($(1)_DIR)/2_place.odb
+	$$(call run_stage,$(1),3_grt)
+
+$(1)-floorplan: $$($(1)_DIR)/1_floorplan.odb
+$(1)-place:     $$($(1)_DIR)/2_place.odb
+$(1)-grt:       $$($(1)_DIR)/3_grt.odb
+
+.PHONY: $(1)-floorplan $(1)-place $(1)-grt
+endef
+
+# The log is written beside the stage's outputs, and the stage's .odb is
+# written last, so a failed run leaves no target behind.
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "stage $(1) $(2)"
+	@rm -f $(BUILD)/$(1)/$(2).odb
+	@$(call stage_env,$(1)) $(PNR_RUN) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; rm -f $(BUILD)/$(1)/$(2).odb; exit 1; }
+	@grep '^figure ' $(BUILD)/$(1)/logs/$(2).log || true
+endef
+
+$(eval $(call level_rules,sbl_way))
+$(eval $(call level_rules,sbl))
+
+FORCE:
+.PHONY: FORCE

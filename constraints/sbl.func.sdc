@@ -4,9 +4,9 @@
 
 set core_period 941.0
 
-# The scan ports carry no function in this mode. They take 300 ps outside,
+# The scan ports carry no function in this mode. They take 200 ps outside,
 # which leaves room for the run along the south arm to the partitions.
-set scan_budget 300.0
+set scan_budget 200.0
 
 # Functional mode holds scan_en low, so the scan muxes pass functional data
 # and the clock gates follow their enables.

@@ -65,12 +65,14 @@ set_input_delay  {*}$apb_outside  -max 4000.0 [get_ports {apb_addr* apb_sel apb_
 set_output_delay {*}$apb_outside  -min    0.0 [get_ports {apb_rdata* apb_ready apb_slverr}]
 set_output_delay {*}$apb_outside  -max 4000.0 [get_ports {apb_rdata* apb_ready apb_slverr}]
 
-# Both resets come from the chip's reset controller beside the learn port, on
-# the north edge, so they take the learn port's budget on their own clocks.
+# resets
+# rst_n passes one gate to lrn_ready, whose own budget is 420 ps. A budget of
+# 300 ps leaves that path about 190 ps across the north edge. presetn comes
+# from the same reset controller and takes the same budget on pclk.
 set_input_delay  {*}$core_outside -min   0.0 [get_ports rst_n]
-set_input_delay  {*}$core_outside -max 420.0 [get_ports rst_n]
+set_input_delay  {*}$core_outside -max 300.0 [get_ports rst_n]
 set_input_delay  {*}$apb_outside  -min   0.0 [get_ports presetn]
-set_input_delay  {*}$apb_outside  -max 420.0 [get_ports presetn]
+set_input_delay  {*}$apb_outside  -max 300.0 [get_ports presetn]
 
 # scan
 set_input_delay  {*}$core_outside -min 0.0          [get_ports {scan_en scan_in*}]
@@ -87,26 +89,20 @@ set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
 # meaning and is cut.
 set crossing_bound 941.0
 
-# The core reset reaches the APB side only through an sbl_sync on pclk.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]
-set_false_path -hold                                -from [get_ports rst_n] -to [get_clocks pclk]
+# The handshake request enters the core through an sbl_sync.
+set core_synchronizer [get_cells u_regs.u_sync_req.stage1*]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to $core_synchronizer
+set_false_path -hold                                -from [get_clocks pclk] -to $core_synchronizer
 
-# The APB reset reaches the core only through an sbl_sync on clk.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk]
-set_false_path -hold                                -from [get_ports presetn] -to [get_clocks clk]
+# The acknowledge, core_free and the core reset (from its first register)
+# return to the APB side through three sbl_sync.
+set apb_synchronizers [get_cells {u_apb.u_sync_ack.stage1* u_apb.u_sync_free.stage1* u_reset.u_sync_core.stage1*}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $apb_synchronizers
+set_false_path -hold                                -from [get_clocks clk] -to $apb_synchronizers
 
-# The handshake request enters the core through the first stage of an sbl_sync.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -through [get_pins *stage1*/D] -to [get_clocks clk]
-set_false_path -hold                                -from [get_clocks pclk] -through [get_pins *stage1*/D] -to [get_clocks clk]
-
-# The acknowledge and core_free return to the APB side through the first
-# stages of two sbl_sync.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -through [get_pins *stage1*/D] -to [get_clocks pclk]
-set_false_path -hold                                -from [get_clocks clk] -through [get_pins *stage1*/D] -to [get_clocks pclk]
-
-# The address, write data and direction are held in pclk registers from before
-# the request rises until the acknowledge is seen. The core copies them two clk
-# edges after the request reaches its synchronizer at the earliest.
+# The address, write data and direction are loaded with the rising request and
+# held until the acknowledge is seen. The core copies them after its
+# synchronized request, two clk edges after the request at the earliest.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold                                -from [get_clocks pclk] -to [get_clocks clk]
 

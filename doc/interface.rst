@@ -11,10 +11,7 @@ Interfaces
 Burdock-SBL is seen through five interfaces at its top level ``sbl``: the
 descriptor input, the verdict output, the learn command port, the learn
 status output and the APB port. Each hardened partition ``sbl_way`` is seen
-through its search, access, result and configuration ports. This document
-gives the ports of both levels, the timing of every interface cycle by cycle,
-and the outcome wherever two requests can meet on one address or resource.
-The formats of the descriptor, verdict, learn command and status and the
+through its search, access, result and configuration ports. The formats of the descriptor, verdict, learn command and status and the
 register map are given in the Burdock-SBL specification, sections 2 and 6.
 
 A cycle is one period of ``clk`` unless ``pclk`` is named. A signal presented
@@ -334,8 +331,9 @@ Cycle  Stage  Seen at
 11     c10    ``vrd_valid``, ``vrd_data`` at the top's east pins
 =====  =====  ===========================================================
 
-The verdict of a descriptor reflects the table as read in cycle 4 and the
-stash and VLAN table as read in cycles 1 and 2. Lookups are never delayed, so
+The verdict of a descriptor reflects the VLAN table as read at the end of
+cycle 1, the stash as compared in cycle 2 and the table as read at the end of
+cycle 4. Lookups are never delayed, so
 the latency holds at every load.
 
 Learn command and status
@@ -351,8 +349,8 @@ Each accepted command gives exactly one status, in command order, as a
 one-cycle pulse on ``lst_valid``. There is no ready, so the receiver must take
 every status. The time from command to status depends on the queue, the
 search and the lookup load. An add of a key with a free candidate takes a
-probe and one write, and the worst add at 0.56 lookups per cycle about
-80 cycles after the engine starts it.
+probe and one write. The worst add at 0.56 lookups per cycle takes about
+80 cycles from the start of the command.
 
 Partition search and result
 ---------------------------
@@ -487,10 +485,9 @@ stitched after placement.
 Resets at the ports
 ===================
 
-The effect of each reset, its minimum length (4 ``pclk`` periods, 43 ``clk``
-cycles, for each reset) and the first transfer that each port accepts after
-it are given in the Burdock-SBL specification, section 7. The ports behave
-as follows while a reset is held.
+The effect of each reset, its minimum length and the first transfer that
+each port accepts after it are given in the Burdock-SBL specification,
+section 7. The ports behave as follows while a reset is held.
 
 * ``desc_*`` is ignored in every cycle with ``rst_n`` low, and a descriptor in
   the first cycle with ``rst_n`` high is taken.
@@ -551,7 +548,8 @@ exactly.
    * - access and lookup on one bank
      - The lookup owns the bank, and the access waits. Nothing is visible at
        the top's ports except the time that learning takes.
-   * - APB write of a register, entry or VLAN word against lookups
+   * - APB write of a register, a table or stash entry, or a VLAN word
+       against lookups
      - The write takes effect in the core in some cycle between the start of
        its setup phase and its ``apb_ready``. Descriptors presented before the
        setup phase see the old value and descriptors presented after

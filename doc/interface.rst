@@ -467,7 +467,8 @@ give no error.
      - no later than the fourth ``pclk`` cycle after ``rst_n`` falls
      - none that survives the core reset
    * - core in reset at the start
-     - after 1 wait state
+     - after 1 wait state, or 2 when the transfer starts in the first
+       ``pclk`` cycle with ``presetn`` high
      - none
 
 A transfer whose answer arrives first ends normally, even when a core reset

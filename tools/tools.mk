@@ -12,8 +12,9 @@ EQ_RUN    = eqcheck --config
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-BUILD         ?= build
-SYNTH_THREADS ?= 8
+BUILD          ?= build
+SYNTH_THREADS  ?= 8
+SLVT_LIMIT_PCT ?= 32
 
 # ------------------------------------------------------------------------
 # Synthesis
@@ -37,7 +38,7 @@ $(BUILD)/$(1)/synth/inputs.sha256: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
-	rm -rf $$(@D)/stages $$(@D)/$(1).v $$(@D)/$(1).summary
+	rm -rf $$(@D)/stages $$(@D)/$(1).v $$(@D)/$(1).v.over $$(@D)/$(1).summary
 	cp constraints/$(1).func.sdc $$(@D)/$(1).sdc
 	cp constraints/$(1).tcl $$(@D)/$(1).tcl
 	RTL_FILES="$$(call design_files,$(1))" \
@@ -47,6 +48,9 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
 	  $(SYNTH_RUN) tools/synth.tcl $(1) $$(realpath $$(@D)) > $$(@D)/synth.log 2>&1 \
 	  || { tail -20 $$(@D)/synth.log; exit 1; }
 	@cat $$(@D)/$(1).summary
+	@awk -v limit=$(SLVT_LIMIT_PCT) '$$$$1 == "slvt_pct" { found = 1; if ($$$$2 > limit) { print "SLVT share " $$$$2 "% is over " limit "%"; bad = 1 } } \
+	     END { if (!found) print "no SLVT share in the summary"; exit (bad || !found) }' $$(@D)/$(1).summary \
+	  || { mv $$@ $$@.over; exit 1; }
 
 .PHONY: synth-$(1)
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v

@@ -160,8 +160,8 @@ module sbl
 
   // verdict and registers
   logic                            vrd_valid_q;
-  logic [2:0]                      ecc_corr_count;
-  logic [2:0]                      ecc_fail_count;
+  logic                            ecc_corr_event;
+  logic                            ecc_fail_event;
   logic                            vlan_clear_done;
   logic                            vln_req;
   logic                            vln_write;
@@ -423,8 +423,8 @@ module sbl
     .m_stash_index  (m_stash_index),
     .vrd_valid_q    (vrd_valid_q),
     .vrd_data_q     (vrd_data),
-    .ecc_corr_count (ecc_corr_count),
-    .ecc_fail_count (ecc_fail_count)
+    .ecc_corr_event (ecc_corr_event),
+    .ecc_fail_event (ecc_fail_event)
   );
 
   assign vrd_valid = vrd_valid_q & rst_core_n;
@@ -533,8 +533,8 @@ module sbl
     .vrd_valid       (vrd_valid_q),
     .vrd_hit         (vrd_data[17]),
     .vrd_action      (vrd_data[19:18]),
-    .ecc_corr_count  (ecc_corr_count),
-    .ecc_fail_count  (ecc_fail_count),
+    .ecc_corr_event  (ecc_corr_event),
+    .ecc_fail_event  (ecc_fail_event),
     .cnt_add         (cnt_add),
     .cnt_delete      (cnt_delete),
     .cnt_reject      (cnt_reject),

@@ -52,8 +52,8 @@ module sbl_merge
   output logic [VERDICT_BITS-1:0]         vrd_data_q,
 
   // check-bit events
-  output logic [2:0]                      ecc_corr_count,
-  output logic [2:0]                      ecc_fail_count
+  output logic                            ecc_corr_event,
+  output logic                            ecc_fail_event
 );
 
   localparam int SOURCES = WAYS + 1;
@@ -243,30 +243,21 @@ module sbl_merge
   end
 
   // --------------------------------------------------------------------------
-  // Check-bit events of every search and access read
+  // Check-bit events
   // --------------------------------------------------------------------------
+  // One event for each search or access read in which some way reports the
+  // error, however many ways do.
   logic [WAYS-1:0] result_seen;
-  logic [2:0]      corr_sum;
-  logic [2:0]      fail_sum;
 
   assign result_seen = w_res_valid | w_rd_valid;
 
-  always_comb begin
-    corr_sum = '0;
-    fail_sum = '0;
-    for (int i = 0; i < WAYS; i++) begin
-      corr_sum = corr_sum + 3'(w_res_ecc_corr[i] & result_seen[i]);
-      fail_sum = fail_sum + 3'(w_res_ecc_fail[i] & result_seen[i]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ecc_corr_count <= '0;
-      ecc_fail_count <= '0;
+      ecc_corr_event <= 1'b0;
+      ecc_fail_event <= 1'b0;
     end else begin
-      ecc_corr_count <= corr_sum;
-      ecc_fail_count <= fail_sum;
+      ecc_corr_event <= |(w_res_ecc_corr & result_seen);
+      ecc_fail_event <= |(w_res_ecc_fail & result_seen);
     end
   end
 

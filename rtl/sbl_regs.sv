@@ -29,8 +29,8 @@ module sbl_regs
   input  logic                    vrd_valid,
   input  logic                    vrd_hit,
   input  logic [1:0]              vrd_action,
-  input  logic [2:0]              ecc_corr_count,
-  input  logic [2:0]              ecc_fail_count,
+  input  logic                    ecc_corr_event,
+  input  logic                    ecc_fail_event,
   input  logic                    cnt_add,
   input  logic                    cnt_delete,
   input  logic                    cnt_reject,
@@ -255,15 +255,20 @@ module sbl_regs
   // --------------------------------------------------------------------------
   // Epoch timer
   // --------------------------------------------------------------------------
-  // A write of EPOCH_PERIOD starts a full period. The timer counts down and
-  // the epoch steps when it passes zero.
+  // The timer loads the period and steps the epoch in the cycle where it
+  // reads 1, so a write restarts a full period. The decrement is split into
+  // halves with a borrow select, which keeps it well inside the cycle.
   logic        period_on;
   logic        epoch_step;
+  logic        timer_end;
   logic [31:0] timer;
+  logic [31:0] timer_next;
   logic        timer_gclk;
 
   assign period_on  = epoch_period != '0;
-  assign epoch_step = period_on & (timer == '0) & ~period_write;
+  assign timer_end  = timer[31:1] == '0;
+  assign epoch_step = period_on & timer_end & timer[0] & ~period_write;
+  assign timer_next = {(timer[15:0] == 16'd0) ? timer[31:16] - 16'd1 : timer[31:16], timer[15:0] - 16'd1};
 
   sbl_clock_gate u_gate_timer (
     .clk     (clk),
@@ -276,11 +281,11 @@ module sbl_regs
     if (!rst_n) begin
       timer <= '0;
     end else if (period_write) begin
-      timer <= cmd_wdata - 32'd1;
-    end else if (timer == '0) begin
-      timer <= epoch_period - 32'd1;
+      timer <= cmd_wdata;
+    end else if (timer_end) begin
+      timer <= epoch_period;
     end else begin
-      timer <= timer - 32'd1;
+      timer <= timer_next;
     end
   end
 
@@ -295,37 +300,39 @@ module sbl_regs
   // --------------------------------------------------------------------------
   // Counters
   // --------------------------------------------------------------------------
-  logic [2:0]  count_step [COUNTERS];
-  logic [31:0] counter    [COUNTERS];
+  logic [COUNTERS-1:0] count_step;
+  logic [31:0]         counter [COUNTERS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < COUNTERS; k++) begin
-        count_step[k] <= '0;
-      end
+      count_step <= '0;
     end else begin
-      count_step[CNT_LOOKUP]   <= 3'(vrd_valid);
-      count_step[CNT_HIT]      <= 3'(vrd_valid & vrd_hit);
-      count_step[CNT_DROP]     <= 3'(vrd_valid & (vrd_action == ACT_DROP));
-      count_step[CNT_ADD]      <= 3'(cnt_add);
-      count_step[CNT_DELETE]   <= 3'(cnt_delete);
-      count_step[CNT_REJECT]   <= 3'(cnt_reject);
-      count_step[CNT_AGED]     <= 3'(cnt_aged);
-      count_step[CNT_ECC_CORR] <= ecc_corr_count;
-      count_step[CNT_ECC_FAIL] <= ecc_fail_count;
+      count_step[CNT_LOOKUP]   <= vrd_valid;
+      count_step[CNT_HIT]      <= vrd_valid & vrd_hit;
+      count_step[CNT_DROP]     <= vrd_valid & (vrd_action == ACT_DROP);
+      count_step[CNT_ADD]      <= cnt_add;
+      count_step[CNT_DELETE]   <= cnt_delete;
+      count_step[CNT_REJECT]   <= cnt_reject;
+      count_step[CNT_AGED]     <= cnt_aged;
+      count_step[CNT_ECC_CORR] <= ecc_corr_event;
+      count_step[CNT_ECC_FAIL] <= ecc_fail_event;
     end
   end
 
+  // Each counter adds in two halves with a carry select, like the timer.
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     logic        clear;
     logic [31:0] value;
+    logic [31:0] value_next;
     logic        counter_gclk;
+
+    assign value_next = {(&value[15:0]) ? value[31:16] + 16'd1 : value[31:16], value[15:0] + 16'd1};
 
     assign clear = reg_write & word_is(cmd_word, REG_CNT_LOOKUP + 12'(4 * k));
 
     sbl_clock_gate u_gate_counter (
       .clk     (clk),
-      .en      ((count_step[k] != 3'd0) | clear | ~rst_n),
+      .en      (count_step[k] | clear | ~rst_n),
       .test_en (scan_en),
       .gclk    (counter_gclk)
     );
@@ -336,7 +343,7 @@ module sbl_regs
       end else if (clear) begin
         value <= '0;
       end else begin
-        value <= value + 32'(count_step[k]);
+        value <= value_next;
       end
     end
 
@@ -403,7 +410,16 @@ module sbl_regs
   end
 
   // Table operations wait for the clearing pass, which would overwrite them.
-  assign ent_req   = (state == S_ENTRY) & init_done;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ent_req <= 1'b0;
+      vln_req <= 1'b0;
+    end else begin
+      ent_req <= (state_next == S_ENTRY) & init_done;
+      vln_req <= (state_next == S_VLAN) & init_done;
+    end
+  end
+
   assign ent_op    = entry_op;
   assign ent_stash = entry_sel[13];
   assign ent_way   = entry_sel[12:11];
@@ -462,7 +478,6 @@ module sbl_regs
     assign vlan_data[w] = value;
   end
 
-  assign vln_req   = (state == S_VLAN) & init_done;
   assign vln_write = vlan_op == 2'd2;
   assign vln_word  = vlan_word;
   assign vln_wdata = {vlan_data[1], vlan_data[0]};

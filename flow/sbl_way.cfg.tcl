@@ -14,10 +14,8 @@ set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The width is an odd number of half M5 pitches, so the mirrored copies at the
-# top keep their pins on the top's tracks.
-set die_width        176.040
-set die_height       138.240
+set die_width        176.000
+set die_height       138.000
 set core_margin      1.080
 set site             asap7sc7p5t
 
@@ -28,7 +26,7 @@ set bank_halo        1.080
 set macro_spacing    2.000
 
 set pin_edge         bottom
-set pin_span         {88.020 176.040}
+set pin_span         {88.000 176.000}
 set pin_hor_layer    M4
 set pin_ver_layer    M5
 set pin_min_tracks   2

@@ -443,8 +443,9 @@ write data until then. ``apb_ready`` is high for one cycle per transfer, and
 
 Every register lies in the core domain, so every transfer crosses the
 handshake of the specification, section 8. The request is raised at the end
-of the setup phase when the crossing is idle, and the transfer has at least
-3 wait states. A register access on an idle crossing has exactly 3. More wait
+of the setup phase when the crossing is idle, and a transfer that the core
+answers has at least 3 wait states. A register access on an idle crossing has
+exactly 3. More wait
 states come when the transfer follows another closely, waits for the core to
 finish an abandoned access, or starts an entry or VLAN operation, which
 completes only when the operation is done.

@@ -65,16 +65,19 @@ $(eval $(call synth_rules,sbl))
 # The synthesized partition against its RTL. The placed netlist after scan
 # is checked by the same script with the kind "scan" (scan_en held at 0 and
 # the scan outputs left out), once the layout writes it.
-EQ_PLACED_sbl_way ?= $(BUILD)/sbl_way/2_place.v
+# The layout's make rules build the placed database, and its stage writes the
+# netlist beside it.
+EQ_PLACED_DB_sbl_way ?= $(BUILD)/sbl_way/2_place.odb
+EQ_PLACED_sbl_way    ?= $(BUILD)/sbl_way/2_place.v
 
 .PHONY: eq-sbl_way-synth eq-sbl_way-scan
 eq-sbl_way-synth: $(BUILD)/sbl_way/synth/sbl_way.v
 	RTL_FILES="$(call design_files,sbl_way)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_sbl_way)" EQ_RUN="$(EQ_RUN)" \
 	  tools/eqcheck/run_job.sh synth sbl_way $< $(BUILD)/sbl_way/synth
 
-eq-sbl_way-scan: $(EQ_PLACED_sbl_way) $(BUILD)/sbl_way/synth/sbl_way.v
+eq-sbl_way-scan: $(EQ_PLACED_DB_sbl_way) $(BUILD)/sbl_way/synth/sbl_way.v
 	RTL_FILES="$(call design_files,sbl_way)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_sbl_way)" EQ_RUN="$(EQ_RUN)" \
-	  tools/eqcheck/run_job.sh scan sbl_way $< $(BUILD)/sbl_way/synth
+	  tools/eqcheck/run_job.sh scan sbl_way $(EQ_PLACED_sbl_way) $(BUILD)/sbl_way/synth
 
 .PHONY: FORCE
 FORCE:

@@ -23,9 +23,12 @@ Level        Cells    Macros  Flops  Cells um2   Macros um2   SLVT   Slack
 ===========  =======  ======  =====  ==========  ===========  =====  =====
 ``sbl_way``  6,024    8       1,330  920.0       11,007.5     6.6%   +4 ps
 ``sbl``      17,398   7 [1]_  6,619  2,995.9     1,238.4      3.7%   0 ps
+``sbl`` [2]_ 17,489   7 [1]_  6,621  2,993.5     1,238.4      3.2%   +2 ps
 ===========  =======  ======  =====  ==========  ===========  =====  =====
 
 .. [1] Three SRAMs and the four ``sbl_way`` black boxes.
+.. [2] Rerun once the learning engine was committed (``ca287a8``), with edits
+   to ``sbl.sv`` and ``sbl_merge.sv`` still in the working tree.
 
 The SLVT share is far below the specification's 32% at both levels, and the
 synthesis rule now fails any netlist that passes it. The share after timing

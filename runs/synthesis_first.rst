@@ -18,13 +18,13 @@ preliminary.
 The first counts are given below. Cells are standard cells, without macros.
 Slack is synthesis's own estimate of the layout.
 
-===========  =======  ======  =====  ==========  ===========  =====  =====
-Level        Cells    Macros  Flops  Cells um2   Macros um2   SLVT   Slack
-===========  =======  ======  =====  ==========  ===========  =====  =====
-``sbl_way``  6,024    8       1,330  920.0       11,007.5     6.6%   +4 ps
-``sbl``      17,398   7 [1]_  6,619  2,995.9     1,238.4      3.7%   0 ps
-``sbl`` [2]_ 17,489   7 [1]_  6,621  2,993.5     1,238.4      3.2%   +2 ps
-===========  =======  ======  =====  ==========  ===========  =====  =====
+==============  =======  ======  =====  ==========  ===========  =====  =====
+Level           Cells    Macros  Flops  Cells um2   Macros um2   SLVT   Slack
+==============  =======  ======  =====  ==========  ===========  =====  =====
+``sbl_way``     6,024    8       1,330  920.0       11,007.5     6.6%   +4 ps
+``sbl``         17,398   7 [1]_  6,619  2,995.9     1,238.4      3.7%   0 ps
+``sbl`` [2]_    17,489   7 [1]_  6,621  2,993.5     1,238.4      3.2%   +2 ps
+==============  =======  ======  =====  ==========  ===========  =====  =====
 
 .. [1] Three SRAMs and the four ``sbl_way`` black boxes.
 .. [2] Rerun once the learning engine was committed (``ca287a8``), with edits

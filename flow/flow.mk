@@ -16,7 +16,12 @@ NUM_CORES    ?= 8
 HOOKS_DIR    ?= tools/hooks
 BUILD        ?= build
 
-LAYOUT_STAGES := 1_floorplan 2_place 3_grt
+PICTURE_WIDTH ?= 800
+
+# Settings that the pictures share with the stage scripts
+layer_adjustment = $(shell sed -n 's/^set layer_adjustment *{\(.*\)}.*/\1/p' flow/$(1).cfg.tcl)
+sbl_way_MAP_LEFS   = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+sbl_way_ADJUSTMENT = $(call layer_adjustment,sbl_way)
 
 # ----------------------------------------------------------------------------
 # Stage rules
@@ -67,11 +72,26 @@ $$($(1)_DIR)/2_place.odb: $$($(1)_DIR)/2_place.inputs $$($(1)_DIR)/1_floorplan.o
 $$($(1)_DIR)/3_grt.odb: $$($(1)_DIR)/3_grt.inputs $$($(1)_DIR)/2_place.odb
 	$$(call run_stage,$(1),3_grt)
 
+# Pictures of the global route: the layout for the documents, and the
+# router's demand against track capacity for the run records.
+doc/layout_$(1).png: $$($(1)_DIR)/3_grt.odb scripts/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEVEL=$(1) PICTURE_LEFS="$$($(1)_PICTURE_LEFS)" \
+	PICTURE_DEF=$$($(1)_DIR)/3_grt.def PICTURE_PNG=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/picture.tcl > $$($(1)_DIR)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $$($(1)_DIR)/logs/picture.log; exit 1; }
+
+$$($(1)_DIR)/reports/3_grt.congestion.png: $$($(1)_DIR)/3_grt.odb scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py --def $$($(1)_DIR)/3_grt.def --guide $$($(1)_DIR)/3_grt.guide \
+	  $$(foreach lef,$$($(1)_MAP_LEFS),--lef $$(lef)) --adjustment "$$($(1)_ADJUSTMENT)" --out $$@
+
+$(1)-picture:    doc/layout_$(1).png
+$(1)-congestion: $$($(1)_DIR)/reports/3_grt.congestion.png
+
 $(1)-floorplan: $$($(1)_DIR)/1_floorplan.odb
 $(1)-place:     $$($(1)_DIR)/2_place.odb
 $(1)-grt:       $$($(1)_DIR)/3_grt.odb
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-grt
+.PHONY: $(1)-floorplan $(1)-place $(1)-grt $(1)-picture $(1)-congestion
 endef
 
 # The log is written beside the stage's outputs, and the stage's .odb is
@@ -90,3 +110,17 @@ $(eval $(call level_rules,sbl))
 
 FORCE:
 .PHONY: FORCE
+
+# ----------------------------------------------------------------------------
+# Checks of the checks
+# ----------------------------------------------------------------------------
+# The floorplan stage must stop on each spoiled input, and the floorplan
+# check must fail on each spoiled copy of the placed design.
+sbl_way-stage-checks: $(sbl_way_NETLIST)
+	MAKE_COMMAND="$(MAKE) --no-print-directory -f tools/tools.mk -f flow/flow.mk" \
+	  scripts/test_stage_checks.sh $(sbl_way_NETLIST) $(sbl_way_SDC)
+
+sbl_way-floorplan-check: $(sbl_way_DIR)/2_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level sbl_way --def $(sbl_way_DIR)/2_place.def --self-test
+
+.PHONY: sbl_way-stage-checks sbl_way-floorplan-check

@@ -21,6 +21,34 @@ name = "shift"
 sdc  = ["constraints/sbl_way.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Partition port budgets (60% of the period on the top's side)
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name     = ["rst_n", "srch_*", "acc_valid", "acc_write", "acc_bank", "acc_row", "acc_wdata", "cfg_*"]
+input_ns = [0.0, 0.565]
+
+[[timing.port]]
+name      = ["acc_done", "res_*", "rd_*", "init_done"]
+output_ns = [0.0, 0.565]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.565]
+output_ns = [0.0, 0.565]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]

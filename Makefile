@@ -1,0 +1,43 @@
+# ============================================================================
+# Makefile : build, test and sign-off of Burdock-SBL
+# ============================================================================
+include tools/tools.mk
+include flow/flow.mk
+
+SIGNOFF ?= signoff
+PYTHON  ?= python3
+LEVELS  := sbl_way sbl
+CI_DIR  := $(BUILD)/ci
+
+.PHONY: ci function early floorplan-check model model-python model-murphi signoff
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci: function model-python sbl_way-place eq-sbl_way-synth early floorplan-check
+
+# lock, design description, testbench and mutants at each level
+function:
+	@mkdir -p $(CI_DIR)
+	$(SIGNOFF) run signoff/sbl_way.toml --only lock,design,bench,mutants --out $(CI_DIR)/sbl_way.function
+	$(SIGNOFF) run signoff/sbl.toml --only lock,design,bench,mutants --out $(CI_DIR)/sbl.function
+
+# constraints and taps before routing: the placed partition, the top's netlist
+early: sbl_way-place synth-sbl
+	$(SIGNOFF) run signoff/sbl_way.toml --early $(BUILD)/sbl_way/2_place.def --out $(CI_DIR)/sbl_way.early
+	$(SIGNOFF) run signoff/sbl.toml --early $(BUILD)/sbl/synth/sbl.v --out $(CI_DIR)/sbl.early
+
+floorplan-check: sbl_way-place
+	$(PYTHON) scripts/check_floorplan.py --level sbl_way --def $(BUILD)/sbl_way/2_place.def
+
+# ----------------------------------------------------------------------------
+# Models (outside CI)
+# ----------------------------------------------------------------------------
+model: model-python model-murphi
+
+model-python:
+	$(PYTHON) model/seeds.py
+	$(PYTHON) model/test_model.py
+
+model-murphi:
+	model/murphi/run.sh $(BUILD)/model/murphi

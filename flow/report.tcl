@@ -57,6 +57,25 @@ proc report_timing_paths {stage} {
   report_checks -path_delay min -corner fast -group_path_count 5 \
     -fields {slew cap input_pins fanout} -digits 1 > $reports/$stage.hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.limits.rpt
+
+  # worst path of each kind
+  set macros {}
+  foreach master [concat $::macro_masters $::block_masters] {
+    lappend macros {*}[get_cells -quiet -hierarchical -filter "ref_name == $master" *]
+  }
+  set groups [list inputs [list -from [all_inputs -no_clocks]] outputs [list -to [all_outputs]]]
+  if {[llength $macros]} {
+    lappend groups from_macros [list -from $macros] to_macros [list -to $macros]
+  }
+  set file [open $reports/$stage.groups.rpt w]
+  foreach {name options} $groups {
+    set text ""
+    with_output_to_variable text {
+      report_checks -path_delay max -corner slow {*}$options -format end -digits 1
+    }
+    puts $file "== $name\n$text"
+  }
+  close $file
 }
 
 proc report_stage {stage {extra {}}} {

@@ -7,6 +7,7 @@
 # ----------------------------------------------------------------------------
 set cell_vts      {R L SL}
 set macro_masters {fakeram_256x128}
+set block_masters {}
 set block_lefs    {}
 set block_libs    {slow {} fast {}}
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -108,6 +108,37 @@ endef
 $(eval $(call level_rules,sbl_way))
 $(eval $(call level_rules,sbl))
 
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+# The placed partition stands in for the routed one until that exists. Its
+# constraints lose their set_driving_cell lines for the timing views.
+WAY_VIEWS := $(sbl_way_DIR)/abstract
+
+$(WAY_VIEWS)/sbl_way.inputs: $(sbl_way_DIR)/2_place.inputs FORCE
+	$(call hash_inputs,$< flow/abstract.tcl $(FLOW_COMMON) flow/sbl_way.cfg.tcl)
+
+$(WAY_VIEWS)/sbl_way.slow.lib: $(WAY_VIEWS)/sbl_way.inputs $(sbl_way_DIR)/2_place.odb
+	$(call write_view,slow)
+
+$(WAY_VIEWS)/sbl_way.fast.lib: $(WAY_VIEWS)/sbl_way.inputs $(sbl_way_DIR)/2_place.odb
+	$(call write_view,fast)
+
+$(WAY_VIEWS)/sbl_way.lef: $(WAY_VIEWS)/sbl_way.slow.lib
+
+define write_view
+	@mkdir -p $(WAY_VIEWS) $(sbl_way_DIR)/logs
+	@for file in $(dir $(sbl_way_SDC))*.sdc $(dir $(sbl_way_SDC))*.tcl; do \
+	  sed '/set_driving_cell/d' $$file > $(WAY_VIEWS)/$$(basename $$file); done
+	@echo "view sbl_way $(1)"
+	@$(call stage_env,sbl_way) CORNERS=$(1) SDC_FILE=$(WAY_VIEWS)/$(notdir $(sbl_way_SDC)) \
+	  $(PNR_RUN) flow/abstract.tcl > $(sbl_way_DIR)/logs/abstract.$(1).log 2>&1 \
+	  || { tail -n 30 $(sbl_way_DIR)/logs/abstract.$(1).log; rm -f $$@; exit 1; }
+endef
+
+sbl_way-views: $(WAY_VIEWS)/sbl_way.lef $(WAY_VIEWS)/sbl_way.fast.lib
+.PHONY: sbl_way-views
+
 FORCE:
 .PHONY: FORCE
 

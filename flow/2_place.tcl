@@ -16,7 +16,9 @@ source $flow_dir/$level.pins.tcl
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $place_density
-source $flow_dir/spare_cells.tcl
+if {$spare_anchor ne ""} {
+  source $flow_dir/spare_cells.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Electrical repair and legal placement

@@ -63,7 +63,7 @@ proc check_macros {spacing} {
   set grid  [[ord::get_db_tech] getManufacturingGrid]
   set dbu   [$block getDbUnitsPerMicron]
   set gap   [expr {round($spacing * $dbu)}]
-  set core  [$block getCoreArea]
+  set die   [$block getDieArea]
   set found {}
   set boxes {}
   foreach inst [macro_instances] {
@@ -77,8 +77,8 @@ proc check_macros {spacing} {
     if {$x0 % $grid || $y0 % $grid} {
       lappend found "$name is off the manufacturing grid at ($x0 $y0)"
     }
-    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
-      lappend found "$name lies outside the core"
+    if {$x0 < [$die xMin] || $y0 < [$die yMin] || $x1 > [$die xMax] || $y1 > [$die yMax]} {
+      lappend found "$name lies outside the die"
     }
     foreach {other ox0 oy0 ox1 oy1} $boxes {
       if {$x0 < $ox1 + $gap && $ox0 < $x1 + $gap && $y0 < $oy1 + $gap && $oy0 < $y1 + $gap} {

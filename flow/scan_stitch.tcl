@@ -1,9 +1,10 @@
 # ============================================================================
 # scan_stitch.tcl : stitch scan chains by location
 # ============================================================================
-# The flops are cut into vertical slices of equal count, one per chain from
-# west to east. Each slice is walked in columns, up and down in turn, so that
-# a chain starts and ends near the south edge, where the scan pins are.
+# Each clock domain gets chains of its own, as many as its share of the flops
+# asks. A domain's flops are cut into vertical slices of equal count, one per
+# chain from west to east, and each slice is walked in columns, up and down
+# in turn in two columns, so that a chain starts and ends on the same side.
 set block [ord::get_db_block]
 
 proc scan_port {name} {
@@ -63,30 +64,73 @@ proc output_net {inst pin} {
   return $net
 }
 
+# The port that clocks a flop, through buffers, inverters and clock gates
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set cell ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set cell [$iterm getInst]
+      }
+    }
+    if {$cell eq ""} break
+    set input ""
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] in {CLK A}} {
+        set input $iterm
+      }
+    }
+    if {$input eq ""} break
+    set net [$input getNet]
+  }
+  error "scan: no clock port found for [$inst getName]"
+}
+
 # ----------------------------------------------------------------------------
-# Flops by location
+# Flops by domain and location
 # ----------------------------------------------------------------------------
-set flops {}
+set domains [dict create]
+set count 0
 foreach inst [$block getInsts] {
   if {[string match ${scan_flop}* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
+    dict lappend domains [clock_root $inst] [list $x $y $inst]
+    incr count
   }
 }
-set count  [llength $flops]
-set length [expr {($count + $scan_chains - 1) / $scan_chains}]
-if {$length > $scan_max_length} {
-  error "scan: $count flops need chains of $length, over $scan_max_length"
+
+set shares [dict create]
+foreach domain [lsort [dict keys $domains]] {
+  dict set shares $domain [expr {max(1, round($scan_chains * [llength [dict get $domains $domain]] / double($count)))}]
+}
+set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $shares] 0]
+dict incr shares $largest [expr {$scan_chains - [tcl::mathop::+ {*}[dict values $shares]]}]
+
+set slices {}
+foreach domain [lsort [dict keys $domains]] {
+  set members [dict get $domains $domain]
+  set chains_here [dict get $shares $domain]
+  set length [expr {([llength $members] + $chains_here - 1) / $chains_here}]
+  if {$length > $scan_max_length} {
+    error "scan: [llength $members] flops on $domain need chains of $length, over $scan_max_length"
+  }
+  puts "scan: $domain clocks [llength $members] flops in $chains_here chains"
+  set members [lsort -integer -index 0 $members]
+  for {set k 0} {$k < $chains_here} {incr k} {
+    lappend slices [lrange $members [expr {$k * $length}] [expr {($k + 1) * $length - 1}]]
+  }
 }
 
-set flops [lsort -integer -index 0 $flops]
 set chains {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set slice [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  set columns [expr {max(2, 2 * (int(sqrt([llength $slice] / 16.0)) / 2))}]
-  set per_column [expr {([llength $slice] + $columns - 1) / $columns}]
+foreach slice $slices {
+  set per_column [expr {([llength $slice] + 1) / 2}]
   set order {}
-  for {set column 0} {$column < $columns} {incr column} {
+  for {set column 0} {$column < 2} {incr column} {
     set part [lrange $slice [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
     set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
     foreach entry [lsort -integer $direction -index 1 $part] {
@@ -100,7 +144,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {![matches_any [[lindex $order $k] getName] $scan_no_end]} break
   }
   if {$k < 0} {
-    error "scan: chain $chain holds only synchronizer first stages"
+    error "scan: a chain holds only synchronizer first stages"
   }
   if {$k != $last} {
     set swap [lindex $order $k]
@@ -113,7 +157,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
-set chain 0
+set chain $scan_chain_first
 foreach order $chains {
   set net [port_net [scan_port ${scan_in_ports}\[$chain\]]]
   foreach inst $order {

@@ -1,0 +1,97 @@
+# ============================================================================
+# sbl.cfg.tcl : top-level settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+set cell_vts      {R L SL}
+set macro_masters {fakeram_256x64 fakeregfile_128x64}
+set block_masters {sbl_way}
+set block_lefs    [list $::env(WAY_VIEWS)/sbl_way.lef]
+set block_libs    [list slow [list $::env(WAY_VIEWS)/sbl_way.slow.lib] \
+                        fast [list $::env(WAY_VIEWS)/sbl_way.fast.lib]]
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set die_width        364.000
+set die_height       324.000
+set core_margin      1.080
+set site             asap7sc7p5t
+
+set partition_master sbl_way
+set partition_pin_layer M5
+set partition_corners {u_way0 {north west R0} u_way1 {north east MY}
+                       u_way2 {south west MX} u_way3 {south east R180}}
+set bar_height       48.000
+set bar_row_halo     1.080
+
+set vlan_master      fakeram_256x64
+set vlan_pin_x       172.000
+set queue_master     fakeregfile_128x64
+set queue_x          190.000
+set queue_channel    8.000
+set macro_grid       0.048
+set macro_halo       2.000
+set macro_spacing    2.000
+
+set tap_master       TAPCELL_ASAP7_75t_R
+set tap_distance     25
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_hor_layers   {M4 M6}
+set pin_ver_layers   {M7}
+set pin_min_tracks   2
+set pin_bar_margin   2.000
+set north_span       60.000
+set scan_span        24.000
+set north_pins       {lrn_* lst_* apb_*}
+set clock_pins       {clk rst_n pclk presetn}
+set west_pins        {desc_*}
+set east_pins        {vrd_*}
+set south_pins       {scan_*}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set supply_pin_layer M9
+set supply_pin_layer_of_blocks M6
+set rail_width       0.018
+set rail_pitch       0.540
+set strap_m5         {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
+set strap_m6         {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
+set strap_m7         {width 0.544 spacing 0.544 pitch 21.600 offset 5.000}
+set strap_m8         {width 1.600 pitch 10.800}
+set strap_m9         {width 1.600 spacing 1.600 pitch 10.800 offset 2.000}
+set macro_strap_m5   {width 0.120 spacing 0.072 pitch 2.160}
+set cut_pitch_m6_m7  0.078
+set cut_pitch_m8_m9  0.114
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set layer_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_enable_port scan_en
+set scan_in_ports    scan_in
+set scan_out_ports   scan_out
+set scan_chain_first 32
+set scan_chains      32
+set scan_max_length  250
+set scan_flop        SDFHx
+set scan_no_end      {*stage1*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density    0.60
+set spare_anchor     {}

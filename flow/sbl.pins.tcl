@@ -1,0 +1,65 @@
+# ============================================================================
+# sbl.pins.tcl : top pins by edge
+# ============================================================================
+proc port_names {patterns {except {}}} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]] {
+      if {$port ni $except} {
+        lappend names $port
+      }
+    }
+  }
+  return $names
+}
+
+# Pins in a row on one layer across the north or south edge, centred on x,
+# on the layer's tracks and at least pin_min_tracks apart.
+proc line_up {names edge layer centre span} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  lassign [[$block findTrackGrid $tech_layer] getGridPatternX 0] origin count step
+  set pitch  [expr {$step / double($dbu)}]
+  set offset [expr {$origin / double($dbu)}]
+  set tracks [expr {max($::pin_min_tracks, int($span / [llength $names] / $pitch))}]
+  set spacing [expr {$tracks * $pitch}]
+  set start [expr {$centre - $spacing * ([llength $names] - 1) / 2.0}]
+  set start [expr {round(($start - $offset) / $pitch) * $pitch + $offset}]
+  set width [expr {[$tech_layer getMinWidth] / double($dbu)}]
+  set y [expr {$edge eq "top" ? $::die_height : 0.0}]
+  set x $start
+  foreach name $names {
+    place_pin -pin_name $name -layer $layer -location [list $x $y] \
+      -pin_size [list $width [expr {4 * $width}]] -force_to_die_boundary
+    set x [expr {$x + $spacing}]
+  }
+  puts [format "pins: %d on the %s edge from %.3f to %.3f um, %d tracks apart" \
+    [llength $names] $edge $start [expr {$x - $spacing}] $tracks]
+}
+
+set centre [expr {$die_width / 2}]
+
+# ----------------------------------------------------------------------------
+# North and south edges
+# ----------------------------------------------------------------------------
+# The learn port, APB, clocks and resets come in on M7 above the partitions,
+# with the clocks and resets in the middle. Scan sits at the foot of the south
+# arm.
+set clocks [port_names $clock_pins]
+set north  [port_names $north_pins $clocks]
+set half   [expr {[llength $north] / 2}]
+line_up [concat [lrange $north 0 [expr {$half - 1}]] $clocks [lrange $north $half end]] \
+  top [lindex $pin_ver_layers end] $centre $north_span
+line_up [port_names $south_pins] bottom [lindex $pin_ver_layers end] $centre $scan_span
+
+# ----------------------------------------------------------------------------
+# West and east edges
+# ----------------------------------------------------------------------------
+set bar_low  [expr {$die_height / 2 - $bar_height / 2 + $pin_bar_margin}]
+set bar_high [expr {$die_height / 2 + $bar_height / 2 - $pin_bar_margin}]
+clear_io_pin_constraints
+set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$bar_low-$bar_high
+set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$bar_low-$bar_high
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers \
+  -min_distance $pin_min_tracks -min_distance_in_tracks

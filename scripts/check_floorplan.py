@@ -56,18 +56,32 @@ def tcl_words(text):
 def read_settings(path):
     settings = {}
     with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            line = line.strip()
-            if not line or line.startswith("#"):
-                continue
-            match = re.match(r"set\s+(\w+)\s+(.*)$", line)
-            if not match:
-                raise CheckError(f"{path}:{number}: not a plain setting: {line}")
-            value = match.group(2).split(";#")[0].strip()
-            words = tcl_words(value)
-            if len(words) != 1:
-                raise CheckError(f"{path}:{number}: value is not one word: {value}")
-            settings[match.group(1)] = words[0]
+        text = handle.read().replace("\\\n", " ")
+    # A braced value may run over several lines.
+    lines, pending = [], ""
+    for line in text.splitlines():
+        pending = f"{pending} {line.strip()}" if pending else line
+        if pending.count("{") == pending.count("}"):
+            lines.append(pending)
+            pending = ""
+    if pending:
+        raise CheckError(f"{path}: unbalanced braces at the end")
+    for number, line in enumerate(lines, 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        match = re.match(r"set\s+(\w+)\s+(.*)$", line)
+        if not match:
+            raise CheckError(f"{path}:{number}: not a plain setting: {line}")
+        value = match.group(2).split(";#")[0].strip()
+        # A value that the flow computes is kept as written.
+        if value.startswith("["):
+            settings[match.group(1)] = value
+            continue
+        words = tcl_words(value)
+        if len(words) != 1:
+            raise CheckError(f"{path}:{number}: value is not one word: {value}")
+        settings[match.group(1)] = words[0]
     return settings
 
 
@@ -431,7 +445,8 @@ def check_chains(report, design, settings, targets):
 
     problems, lengths, chained = [], [], set()
     count = targets["scan_chains"]
-    for chain in range(count):
+    first = targets.get("scan_chain_first", 0)
+    for chain in range(first, first + count):
         port = f"{settings['scan_in_ports']}[{chain}]"
         if port not in port_net:
             problems.append(f"no port {port}")
@@ -504,14 +519,118 @@ def check_partition(level, design, settings, limits, targets, lefs, pitches, pen
     return report
 
 
-def load(level, def_path):
+ORIENT = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180", "R0": "R0", "MY": "MY", "MX": "MX", "R180": "R180"}
+
+
+def check_partitions(report, design, targets, sizes):
+    die = [v / design["dbu"] for v in design["die"]]
+    tol = targets["grid_tol_um"]
+    boxes, problems = {}, []
+    for name, (orient, vertical, horizontal) in targets["partitions"].items():
+        component = design["components"].get(name)
+        if component is None or component["master"] != targets["partition_master"]:
+            problems.append(f"no {targets['partition_master']} instance {name}")
+            continue
+        box = component_box(component, sizes)
+        boxes[name] = (box, vertical, horizontal)
+        if ORIENT.get(component["orient"]) != orient:
+            problems.append(f"{name} is {ORIENT.get(component['orient'], component['orient'])}, not {orient}")
+        edge_x = box[0] - die[0] if horizontal == "west" else die[2] - box[2]
+        edge_y = box[1] - die[1] if vertical == "south" else die[3] - box[3]
+        if not (0 <= edge_x <= tol and 0 <= edge_y <= tol):
+            problems.append(f"{name} is not in the {vertical}-{horizontal} corner")
+    report.add("partitions", not problems and len(boxes) == len(targets["partitions"]),
+               "; ".join(problems) if problems else "four copies at their corners and orientations")
+    arms, bars = [], []
+    for vertical in ("south", "north"):
+        row = {h: b for b, v, h in boxes.values() if v == vertical}
+        if len(row) == 2:
+            arms.append(row["east"][0] - row["west"][2])
+    south = [b for b, v, _ in boxes.values() if v == "south"]
+    north = [b for b, v, _ in boxes.values() if v == "north"]
+    if south and north:
+        bars.append(min(b[1] for b in north) - max(b[3] for b in south))
+    ok = len(arms) == 2 and all(0 < a <= targets["arm_max_um"] + 1e-6 for a in arms)
+    report.add("arms", ok, ", ".join(f"{a:.3f}" for a in arms) + f" um, at most {targets['arm_max_um']}")
+    ok = len(bars) == 1 and abs(bars[0] - targets["bar_um"]) < 1e-6
+    report.add("bar", ok, (f"{bars[0]:.3f}" if bars else "no") + f" um, target {targets['bar_um']}")
+    return (max(b[3] for b in south), min(b[1] for b in north)) if south and north else None
+
+
+def check_pin_groups(report, design, targets, pitches, bar):
+    die = [v / design["dbu"] for v in design["die"]]
+    centre = (die[0] + die[2]) / 2
+    problems, placed, count = [], {}, 0
+    claimed = set()
+    for group in targets["pins"]:
+        names = [n for n, p in design["pins"].items() if p["use"] not in ("POWER", "GROUND")
+                 and any(fnmatch.fnmatchcase(n, pattern) for pattern in group["patterns"])]
+        if not names:
+            problems.append(f"no pins match {group['patterns']}")
+        for name in names:
+            pin = design["pins"][name]
+            claimed.add(name)
+            if pin["at"] is None or not pin["layers"]:
+                problems.append(f"{name} is not placed")
+                continue
+            layer, box = pin["layers"][0]
+            x, y = pin["at"]
+            shape = (x + box[0], y + box[1], x + box[2], y + box[3])
+            edge = ("bottom" if shape[1] <= die[1] + 1e-6 else "top" if shape[3] >= die[3] - 1e-6
+                    else "left" if shape[0] <= die[0] + 1e-6 else "right" if shape[2] >= die[2] - 1e-6 else None)
+            if edge != group["edge"]:
+                problems.append(f"{name} is not on the {group['edge']} edge")
+            elif group.get("within") == "bar" and not (bar and bar[0] <= y <= bar[1]):
+                problems.append(f"{name} at y {y:.3f} lies outside the bar")
+            elif "span_um" in group and abs(x - centre) > group["span_um"] / 2 + 1e-6:
+                problems.append(f"{name} at x {x:.3f} lies outside {group['span_um']} um about the centre")
+            if layer not in group["layers"]:
+                problems.append(f"{name} on {layer}")
+            placed.setdefault((edge, layer), []).append(x if edge in ("top", "bottom") else y)
+            count += 1
+    others = [n for n, p in design["pins"].items() if p["use"] not in ("POWER", "GROUND") and n not in claimed]
+    if others:
+        problems.append(f"{len(others)} pins in no group, such as {sorted(others)[0]}")
+    for (edge, layer), places in placed.items():
+        places.sort()
+        spacing = targets["pin_min_tracks"] * pitches[layer]
+        close = [a for a, b in zip(places, places[1:]) if b - a < spacing - 1e-6]
+        if close:
+            problems.append(f"{len(close)} {layer} pins on the {edge} edge closer than {spacing:.3f} um")
+    report.add("pins", count > 0 and not problems,
+               "; ".join(problems[:4]) if problems else f"{count} signal pins in {len(targets['pins'])} groups")
+
+
+def check_supply_pins(report, design, targets):
+    layers = sorted({layer for p in design["pins"].values() if p["use"] in ("POWER", "GROUND")
+                     for layer, _ in p["layers"]})
+    report.add("supply_pins", layers == [targets["supply_pin_layer"]],
+               f"on {', '.join(layers) or 'no layer'}, target {targets['supply_pin_layer']}")
+
+
+def check_top(level, design, settings, limits, targets, lefs, pitches, pending):
+    sizes = {name: macro["size"] for name, macro in lefs.items() if macro["size"]}
+    report = Report(level, pending)
+    check_die(report, design, targets)
+    bar = check_partitions(report, design, targets, sizes)
+    check_pin_groups(report, design, targets, pitches, bar)
+    check_supply_pins(report, design, targets)
+    check_layers(report, design, settings, limits, targets)
+    check_chains(report, design, settings, targets)
+    return report
+
+
+CHECKS = {"sbl_way": check_partition, "sbl": check_top}
+
+
+def load(level, def_path, extra_lefs=()):
     settings = read_settings(os.path.join(ROOT, "flow", f"{level}.cfg.tcl"))
     with open(os.path.join(ROOT, "scripts", "floorplan_targets.toml"), "rb") as handle:
         targets = tomllib.load(handle)[level]
     with open(os.path.join(ROOT, "signoff", f"{level}.limits.toml"), "rb") as handle:
         limits = tomllib.load(handle)
     macro_lefs = [os.path.join(PLATFORM, "lef", f"{m}.lef") for m in tcl_words(settings["macro_masters"])]
-    lefs, pitches = read_lef([TECH_LEF] + CELL_LEFS + macro_lefs)
+    lefs, pitches = read_lef([TECH_LEF] + CELL_LEFS + macro_lefs + list(extra_lefs))
     design = read_def(def_path)
     return design, settings, limits, targets, lefs, pitches
 
@@ -584,14 +703,15 @@ def self_test(level, loaded, pending):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow settings to the floorplan targets.")
-    parser.add_argument("--level", required=True, choices=["sbl_way"])
+    parser.add_argument("--level", required=True, choices=sorted(CHECKS))
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
     parser.add_argument("--self-test", action="store_true", help="also spoil copies and expect each check to fail")
     args = parser.parse_args()
     try:
-        loaded = load(args.level, args.def_path)
+        loaded = load(args.level, args.def_path, args.lef)
         pending = read_pending()
-        report = check_partition(args.level, *loaded, pending)
+        report = CHECKS[args.level](args.level, *loaded, pending)
         report.show()
         failures = len(report.failed())
         if args.self_test:

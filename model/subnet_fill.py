@@ -54,10 +54,10 @@ def fill(banks, seeds, kind):
     return subnet, subnet_ways, subnet_stash, subnet_deepest, added, slots
 
 
-def main():
+def main(argv=None):
     parser = argparse.ArgumentParser()
     parser.add_argument("--banks", type=int, nargs="*", default=[6, 7, 8])
-    args = parser.parse_args()
+    args = parser.parse_args(argv)
 
     _, seeds = m.read_package()
     rejected = 0

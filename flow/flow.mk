@@ -22,6 +22,12 @@ PICTURE_WIDTH ?= 800
 layer_adjustment = $(shell sed -n 's/^set layer_adjustment *{\(.*\)}.*/\1/p' flow/$(1).cfg.tcl)
 sbl_way_MAP_LEFS   = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 sbl_way_ADJUSTMENT = $(call layer_adjustment,sbl_way)
+sbl_way_MAP_SCALE  = 2
+sbl_MAP_SCALE      = 1
+sbl_PICTURE_LEFS   = $(WAY_VIEWS)/sbl_way.lef
+sbl_MAP_LEFS       = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                     $(WAY_VIEWS)/sbl_way.lef
+sbl_ADJUSTMENT     = $(call layer_adjustment,sbl)
 
 # ----------------------------------------------------------------------------
 # Stage rules
@@ -38,9 +44,13 @@ endef
 
 define stage_env
 LEVEL=$(1) FLOW_DIR=flow BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-NUM_CORES=$(NUM_CORES) HOOKS_DIR=$(HOOKS_DIR) \
+NUM_CORES=$(NUM_CORES) HOOKS_DIR=$(HOOKS_DIR) WAY_VIEWS=$(WAY_VIEWS) \
 NETLIST=$($(1)_NETLIST) SDC_FILE=$($(1)_SDC)
 endef
+
+# The top reads the placed partition's abstract and timing views.
+WAY_VIEWS        := $(BUILD)/sbl_way/abstract
+sbl_EXTRA_INPUTS := $(WAY_VIEWS)/sbl_way.lef $(WAY_VIEWS)/sbl_way.slow.lib $(WAY_VIEWS)/sbl_way.fast.lib
 
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl flow/report.tcl flow/flow.mk
 
@@ -49,7 +59,7 @@ $(1)_DIR     := $(BUILD)/$(1)
 $(1)_NETLIST ?= $(BUILD)/$(1)/synth/$(1).v
 $(1)_SDC     ?= $(BUILD)/$(1)/synth/$(1).sdc
 
-$$($(1)_DIR)/1_floorplan.inputs: $$($(1)_NETLIST) FORCE
+$$($(1)_DIR)/1_floorplan.inputs: $$($(1)_NETLIST) $$($(1)_EXTRA_INPUTS) FORCE
 	$$(call hash_inputs,$$($(1)_NETLIST) $$($(1)_SDC) $(FLOW_COMMON) flow/$(1).cfg.tcl \
 	  flow/1_floorplan.tcl flow/$(1).floorplan.tcl flow/$(1).pins.tcl flow/$(1).pdn.tcl flow/scan_swap.tcl \
 	  $$(wildcard $(HOOKS_DIR)/setup.tcl $(HOOKS_DIR)/floorplan.tcl) $$($(1)_EXTRA_INPUTS),\
@@ -75,14 +85,15 @@ $$($(1)_DIR)/3_grt.odb: $$($(1)_DIR)/3_grt.inputs $$($(1)_DIR)/2_place.odb
 # Pictures of the global route: the layout for the documents, and the
 # router's demand against track capacity for the run records.
 doc/layout_$(1).png: $$($(1)_DIR)/3_grt.odb scripts/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEVEL=$(1) PICTURE_LEFS="$$($(1)_PICTURE_LEFS)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) WAY_VIEWS=$(WAY_VIEWS) PICTURE_LEVEL=$(1) PICTURE_LEFS="$$($(1)_PICTURE_LEFS)" \
 	PICTURE_DEF=$$($(1)_DIR)/3_grt.def PICTURE_PNG=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/picture.tcl > $$($(1)_DIR)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $$($(1)_DIR)/logs/picture.log; exit 1; }
 
 $$($(1)_DIR)/reports/3_grt.congestion.png: $$($(1)_DIR)/3_grt.odb scripts/congestion_map.py
 	$(PYTHON) scripts/congestion_map.py --def $$($(1)_DIR)/3_grt.def --guide $$($(1)_DIR)/3_grt.guide \
-	  $$(foreach lef,$$($(1)_MAP_LEFS),--lef $$(lef)) --adjustment "$$($(1)_ADJUSTMENT)" --out $$@
+	  $$(foreach lef,$$($(1)_MAP_LEFS),--lef $$(lef)) --adjustment "$$($(1)_ADJUSTMENT)" \
+	  --layers "$$(filter-out 0%,$$(filter M%,$$($(1)_ADJUSTMENT)))" --scale $$($(1)_MAP_SCALE) --out $$@
 
 $(1)-picture:    doc/layout_$(1).png
 $(1)-congestion: $$($(1)_DIR)/reports/3_grt.congestion.png
@@ -113,8 +124,6 @@ $(eval $(call level_rules,sbl))
 # ----------------------------------------------------------------------------
 # The placed partition stands in for the routed one until that exists. Its
 # constraints lose their set_driving_cell lines for the timing views.
-WAY_VIEWS := $(sbl_way_DIR)/abstract
-
 $(WAY_VIEWS)/sbl_way.inputs: $(sbl_way_DIR)/2_place.inputs FORCE
 	$(call hash_inputs,$< flow/abstract.tcl $(FLOW_COMMON) flow/sbl_way.cfg.tcl)
 

@@ -29,9 +29,9 @@ set bar_height       48.000
 set bar_row_halo     1.080
 
 set vlan_master      fakeram_256x64
-set vlan_pin_x       172.000
+set vlan_pin_x       122.000
 set queue_master     fakeregfile_128x64
-set queue_x          190.000
+set queue_x          242.000
 set queue_channel    8.000
 set macro_grid       0.048
 set macro_halo       2.000

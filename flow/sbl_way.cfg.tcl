@@ -27,7 +27,7 @@ set bank_halo        1.080
 set macro_spacing    2.000
 
 set pin_edge         bottom
-set pin_span         {88.000 176.000}
+set pin_span         {126.000 176.000}
 set pin_hor_layer    M4
 set pin_ver_layer    M5
 set pin_min_tracks   2
@@ -59,6 +59,7 @@ set layer_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 set scan_enable_port scan_en
 set scan_in_ports    scan_in
 set scan_out_ports   scan_out
+set scan_chain_first 0
 set scan_chains      8
 set scan_max_length  250
 set scan_flop        SDFHx

@@ -104,6 +104,43 @@ class Report:
             print(f"{'PASS' if ok else 'FAIL'}  {name:<34} {detail}")
 
 
+def check_way_ranks(w, rows, report):
+    rank = gf2_rank(restrict(rows, MAC_LOW))
+    report.check(f"way {w} rank on key[65:50]", rank == 16, f"{rank} of 16")
+    rank = gf2_rank(restrict(rows, IP_LOW))
+    report.check(f"way {w} rank on key[33:18]", rank == 16, f"{rank} of 16")
+
+    index = [rows[r] for r in INDEX_ROWS]
+    mac = MAC_LOW[:COUNT_BITS]
+    ip = IP_LOW[:COUNT_BITS]
+    for name, vectors in (("mac", restrict(index, mac)),
+                          ("ip", restrict(index, ip)),
+                          ("mac+ip", restrict_pair(index, mac, ip))):
+        rank = gf2_rank(vectors)
+        report.check(f"way {w} index rank, low 11 {name}", rank == COUNT_BITS,
+                     f"{rank} of {COUNT_BITS}")
+
+
+def check_spread(w, seed, report):
+    sets = counting_sets()
+    bases = spread_bases()
+    for banks in (6, 7, 8):
+        bound = load_bound(banks)
+        way = m.WayHash(seed, banks)
+        for name, build in sets.items():
+            worst_load = 0
+            fewest = COUNT_KEYS
+            for base in bases:
+                load = {}
+                for v in range(COUNT_KEYS):
+                    slot = way.index(base | build(v))
+                    load[slot] = load.get(slot, 0) + 1
+                worst_load = max(worst_load, max(load.values()))
+                fewest = min(fewest, len(load))
+            report.check(f"{banks} banks way {w} spread, {name}", worst_load <= bound,
+                         f"{fewest} slots, at most {worst_load} keys per slot (bound {bound})")
+
+
 def check_seeds(seeds, report):
     matrices = [m.hash_matrix(s) for s in seeds]
 
@@ -111,40 +148,9 @@ def check_seeds(seeds, report):
     report.check("stacked rank", stacked == 64, f"{stacked} of 64")
 
     for w, rows in enumerate(matrices):
-        rank = gf2_rank(restrict(rows, MAC_LOW))
-        report.check(f"way {w} rank on key[65:50]", rank == 16, f"{rank} of 16")
-        rank = gf2_rank(restrict(rows, IP_LOW))
-        report.check(f"way {w} rank on key[33:18]", rank == 16, f"{rank} of 16")
-
-    for w, rows in enumerate(matrices):
-        index = [rows[r] for r in INDEX_ROWS]
-        mac = MAC_LOW[:COUNT_BITS]
-        ip = IP_LOW[:COUNT_BITS]
-        for name, vectors in (("mac", restrict(index, mac)),
-                              ("ip", restrict(index, ip)),
-                              ("mac+ip", restrict_pair(index, mac, ip))):
-            rank = gf2_rank(vectors)
-            report.check(f"way {w} index rank, low 11 {name}", rank == COUNT_BITS,
-                         f"{rank} of {COUNT_BITS}")
-
-    sets = counting_sets()
-    bases = spread_bases()
-    for banks in (6, 7, 8):
-        bound = load_bound(banks)
-        for w, seed in enumerate(seeds):
-            way = m.WayHash(seed, banks)
-            for name, build in sets.items():
-                worst_load = 0
-                fewest = COUNT_KEYS
-                for base in bases:
-                    load = {}
-                    for v in range(COUNT_KEYS):
-                        slot = way.index(base | build(v))
-                        load[slot] = load.get(slot, 0) + 1
-                    worst_load = max(worst_load, max(load.values()))
-                    fewest = min(fewest, len(load))
-                report.check(f"{banks} banks way {w} spread, {name}", worst_load <= bound,
-                             f"{fewest} slots, at most {worst_load} keys per slot (bound {bound})")
+        check_way_ranks(w, rows, report)
+    for w, seed in enumerate(seeds):
+        check_spread(w, seed, report)
 
 
 def check_reduction(report):
@@ -173,11 +179,21 @@ def random_load(seeds, keys=65536, sample_seed=7):
 # ----------------------------------------------------------------------------
 # Seed search and package update
 # ----------------------------------------------------------------------------
+# Each way is drawn until its own ranks pass, because a random 16x16 matrix
+# has full rank with a probability of only 0.29. The set is then checked whole.
 def search(tries):
     rng = random.Random(SEARCH_SEED)
     print(f"searching with random.Random({SEARCH_SEED})")
     for attempt in range(tries):
-        seeds = [rng.getrandbits(m.SEED_BITS) for _ in range(m.WAYS)]
+        seeds = []
+        for w in range(m.WAYS):
+            while True:
+                seed = rng.getrandbits(m.SEED_BITS)
+                report = Report(show="none")
+                check_way_ranks(w, m.hash_matrix(seed), report)
+                if report.failures == 0:
+                    break
+            seeds.append(seed)
         report = Report(show="none")
         check_seeds(seeds, report)
         if report.failures == 0:

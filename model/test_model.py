@@ -92,6 +92,18 @@ class SeedTest(unittest.TestCase):
             seed_checks.check_seeds(seeds, report)
             self.assertGreater(report.failures, 0)
 
+    def test_search_writes_only_the_seed_block(self):
+        found = seed_checks.search(5)
+        self.assertIsNotNone(found)
+        os.makedirs(os.path.join(m.REPO, "build", "model"), exist_ok=True)
+        copy = os.path.join(m.REPO, "build", "model", "sbl_pkg_search.sv")
+        shutil.copy(m.PACKAGE, copy)
+        seed_checks.write_package(found, copy)
+        self.assertEqual(m.read_package(copy), (BANKS, found))
+        with open(m.PACKAGE) as a, open(copy) as b:
+            changed = [x for x, y in zip(a.read().splitlines(), b.read().splitlines()) if x != y]
+        self.assertEqual(len(changed), m.WAYS)
+
     def test_rank(self):
         self.assertEqual(seed_checks.gf2_rank([1, 2, 3]), 2)
         self.assertEqual(seed_checks.gf2_rank([1 << i for i in range(64)]), 64)

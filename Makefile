@@ -14,7 +14,7 @@ CI_DIR  := $(BUILD)/ci
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: function model-python sbl_way-place eq-sbl_way-synth early floorplan-check
+ci: function model-python sbl_way-place eq-sbl_way-synth eq-sbl_way-scan early floorplan-check
 
 # lock, design description, testbench and mutants at each level
 function:

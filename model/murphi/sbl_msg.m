@@ -329,8 +329,9 @@ begin
   issued := issued + 1;
 end;
 
--- The search ends at any live result: a match, a free slot, a path or none
--- found. Probes still in flight then return as stale results.
+-- The search ends at any complete result and is followed by up to three
+-- writes (none after a stash update, a rejection or a miss). Probes still
+-- in flight then return as stale results.
 ruleset w : 0..3 do
 rule "search ends"
   engine = E_SEARCH & complete() & no_access()

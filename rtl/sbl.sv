@@ -429,6 +429,12 @@ module sbl
 
   assign vrd_valid = vrd_valid_q & rst_core_n;
 
+  // Every lookup at c8 has a result from each partition in the same cycle.
+  // The check waits for the port reset, so a random start state is not
+  // taken as a fault.
+  a_lookup_aligned : assert property (@(posedge clk) disable iff (!rst_n || !rst_core_n)
+    m_valid |-> &(w_res_valid & ~w_res_probe));
+
   // --------------------------------------------------------------------------
   // Learn queue and learning engine
   // --------------------------------------------------------------------------

@@ -261,10 +261,4 @@ module sbl_merge
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Assertions
-  // --------------------------------------------------------------------------
-  a_lookup_aligned : assert property (@(posedge clk) disable iff (!rst_n)
-    m_valid |-> &(w_res_valid & ~w_res_probe));
-
 endmodule

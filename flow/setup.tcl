@@ -57,7 +57,7 @@ foreach corner $corners {
 set_dont_use $dont_use
 
 # ----------------------------------------------------------------------------
-# Stage helpers
+# Stage procedures
 # ----------------------------------------------------------------------------
 proc run_hook {stage} {
   set hook $::env(HOOKS_DIR)/$stage.tcl

@@ -1,6 +1,6 @@
-==================================
+===================================
 First global route of the partition
-==================================
+===================================
 
 1. Run
 ======

@@ -40,4 +40,4 @@ model-python:
 	$(PYTHON) model/test_model.py
 
 model-murphi:
-	model/murphi/run.sh $(BUILD)/model/murphi
+	MODEL_BUILD=$(CURDIR)/$(BUILD)/model/murphi model/murphi/run.sh

@@ -82,6 +82,7 @@ module sbl_learn
   typedef enum logic [3:0] {
     S_IDLE,
     S_SEARCH,
+    S_LOAD,
     S_WRITE,
     S_WRITE_WAIT,
     S_REPORT,
@@ -89,7 +90,9 @@ module sbl_learn
     S_AGE_WAIT,
     S_AGE_CLEAR,
     S_AGE_CLEAR_WAIT,
-    S_ENTRY_WAIT
+    S_ENTRY,
+    S_ENTRY_WAIT,
+    S_DRAIN
   } state_t;
 
   typedef enum logic [1:0] {
@@ -215,6 +218,7 @@ module sbl_learn
     .target_bank       (target_bank),
     .target_row        (target_row),
     .step              (step),
+    .step_load         (state == S_LOAD),
     .step_way          (step_way),
     .step_bank         (step_bank),
     .step_row          (step_row),
@@ -256,12 +260,15 @@ module sbl_learn
 
   assign q_pop = command_take;
 
-  // an expired oldest entry is deleted instead of reinserted
+  // An entry operation and a drain attempt start one cycle after their
+  // choice, which keeps the lease check and the boundary choice apart from
+  // the stash order and the encoder. An expired oldest entry is deleted
+  // instead of reinserted.
   logic drain_expire;
   logic drain_attempt;
 
-  assign drain_expire  = drain_take & stash_expired[stash_oldest];
-  assign drain_attempt = drain_take & !stash_expired[stash_oldest];
+  assign drain_expire  = state == S_DRAIN && stash_expired[stash_oldest];
+  assign drain_attempt = state == S_DRAIN && !stash_expired[stash_oldest];
   assign search_start  = drain_attempt | (command_take & opcode_valid);
 
   // --------------------------------------------------------------------------
@@ -274,18 +281,18 @@ module sbl_learn
   logic [DATA_BITS-1:0]  encode_data;
   logic [ENTRY_BITS-1:0] encode_word;
 
-  assign entry_way_read    = entry_take && !ent_stash && ent_op == ENT_OP_READ;
-  assign entry_way_write   = entry_take && !ent_stash && (ent_op == ENT_OP_WRITE || ent_op == ENT_OP_RAW);
-  assign entry_stash_read  = entry_take && ent_stash && ent_op == ENT_OP_READ;
-  assign entry_stash_write = entry_take && ent_stash && (ent_op == ENT_OP_WRITE || ent_op == ENT_OP_RAW);
+  assign entry_way_read    = state == S_ENTRY && !ent_stash && ent_op == ENT_OP_READ;
+  assign entry_way_write   = state == S_ENTRY && !ent_stash && (ent_op == ENT_OP_WRITE || ent_op == ENT_OP_RAW);
+  assign entry_stash_read  = state == S_ENTRY && ent_stash && ent_op == ENT_OP_READ;
+  assign entry_stash_write = state == S_ENTRY && ent_stash && (ent_op == ENT_OP_WRITE || ent_op == ENT_OP_RAW);
 
   always_comb begin
     encode_data = '0;
     if (state == S_WRITE && !zero_write)
       encode_data = {12'd0, step_stamp, step_static, 1'b1, step_key};
-    else if (entry_stash_read)
+    else if (state == S_ENTRY && ent_stash)
       encode_data = {12'd0, stash_rd_stamp, stash_rd_static, stash_rd_valid, stash_rd_key};
-    else if (entry_way_write)
+    else if (state == S_ENTRY)
       encode_data = ent_wdata[DATA_BITS-1:0];
   end
 
@@ -359,7 +366,7 @@ module sbl_learn
     end
   end
 
-  assign stash_rd_index = entry_take ? ent_row[2:0] : stash_oldest;
+  assign stash_rd_index = (state == S_ENTRY) ? ent_row[2:0] : stash_oldest;
 
   // --------------------------------------------------------------------------
   // Access completion
@@ -419,7 +426,7 @@ module sbl_learn
     access_row   = step_row;
     access_data  = encode_word;
     case (state)
-      S_IDLE: begin
+      S_ENTRY: begin
         if (entry_way_read || entry_way_write) begin
           access_issue = 1'b1;
           access_ways  = 4'b0001 << ent_way;
@@ -499,18 +506,10 @@ module sbl_learn
         S_IDLE: begin
           if (entry_take) begin
             entry_hold <= 1'b1;
-            if (entry_way_read || entry_way_write) begin
-              state <= S_ENTRY_WAIT;
-            end else begin
-              ent_ack <= 1'b1;
-            end
+            state      <= S_ENTRY;
           end else if (drain_take) begin
             drain_due <= 1'b0;
-            if (drain_attempt) begin
-              kind   <= K_DRAIN;
-              busy_q <= 1'b1;
-              state  <= S_SEARCH;
-            end
+            state     <= S_DRAIN;
           end else if (command_take) begin
             busy_q <= 1'b1;
             if (q_data[LRN_OP_LSB +: 2] == OP_ADD) begin
@@ -539,14 +538,14 @@ module sbl_learn
               K_ADD: begin
                 if (found_match) begin
                   result_code <= LST_UPDATED;
-                  state       <= S_WRITE;
+                  state       <= S_LOAD;
                 end else if (found_stash) begin
                   result_code <= LST_UPDATED;
                   result_loc  <= {1'b1, 10'd0, found_index};
                 end else if (found_path) begin
                   result_code <= LST_ADDED;
                   step        <= path_depth;
-                  state       <= S_WRITE;
+                  state       <= S_LOAD;
                 end else if (!stash_full) begin
                   result_code <= LST_STASHED;
                   result_loc  <= {1'b1, 10'd0, stash_free};
@@ -558,7 +557,7 @@ module sbl_learn
               K_DELETE: begin
                 if (found_match) begin
                   result_code <= LST_DELETED;
-                  state       <= S_WRITE;
+                  state       <= S_LOAD;
                 end else if (found_stash) begin
                   result_code <= LST_DELETED;
                   result_loc  <= {1'b1, 10'd0, found_index};
@@ -570,7 +569,7 @@ module sbl_learn
               default: begin
                 if (found_match || found_path) begin
                   step  <= found_match ? 2'd0 : path_depth;
-                  state <= S_WRITE;
+                  state <= S_LOAD;
                 end else begin
                   busy_q <= 1'b0;
                   state  <= S_IDLE;
@@ -578,6 +577,10 @@ module sbl_learn
               end
             endcase
           end
+        end
+
+        S_LOAD: begin
+          state <= S_WRITE;
         end
 
         S_WRITE: begin
@@ -589,7 +592,7 @@ module sbl_learn
           if (done_wait_next == '0) begin
             if (step != 2'd0) begin
               step  <= step - 2'd1;
-              state <= S_WRITE;
+              state <= S_LOAD;
             end else if (kind == K_DRAIN) begin
               busy_q <= 1'b0;
               state  <= S_IDLE;
@@ -631,6 +634,25 @@ module sbl_learn
         S_AGE_CLEAR_WAIT: begin
           if (done_wait_next == '0)
             state <= S_IDLE;
+        end
+
+        S_ENTRY: begin
+          if (entry_way_read || entry_way_write) begin
+            state <= S_ENTRY_WAIT;
+          end else begin
+            ent_ack <= 1'b1;
+            state   <= S_IDLE;
+          end
+        end
+
+        S_DRAIN: begin
+          if (drain_attempt) begin
+            kind   <= K_DRAIN;
+            busy_q <= 1'b1;
+            state  <= S_SEARCH;
+          end else begin
+            state <= S_IDLE;
+          end
         end
 
         S_ENTRY_WAIT: begin

@@ -29,6 +29,7 @@ module sbl_learn_search
 
   // move step, 0 for the command key, 1 and 2 for the occupants
   input  logic [1:0]                      step,
+  input  logic                            step_load,
   output logic [1:0]                      step_way,
   output logic [2:0]                      step_bank,
   output logic [7:0]                      step_row,
@@ -558,18 +559,23 @@ module sbl_learn_search
     end
   end
 
-  // probe key register
-  logic probe_gclk;
+  // The probe key register also holds the entry of each move step, so the
+  // write data leaves a register and no search path reaches the encoder.
+  logic                entry_gclk;
+  logic                entry_static_q;
+  logic [7:0]          entry_stamp_q;
 
-  sbl_clock_gate u_probe_gate (
+  sbl_clock_gate u_entry_gate (
     .clk     (clk),
-    .en      (issue_load),
+    .en      (issue_load || step_load),
     .test_en (scan_en),
-    .gclk    (probe_gclk)
+    .gclk    (entry_gclk)
   );
 
-  always_ff @(posedge probe_gclk) begin
-    prb_key <= entry_key;
+  always_ff @(posedge entry_gclk) begin
+    prb_key        <= entry_key;
+    entry_static_q <= entry_static;
+    entry_stamp_q  <= entry_stamp;
   end
 
   assign prb_req = issue_valid;
@@ -581,12 +587,26 @@ module sbl_learn_search
   assign target_bank = x_bank[path_w1];
   assign target_row  = x_row[path_w1];
 
+  logic [2:0] pair_bank;
+  logic [7:0] pair_row;
+
+  always_comb begin
+    pair_bank = '0;
+    pair_row  = '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      if (path_pair == 4'(p)) begin
+        pair_bank = y_bank[p];
+        pair_row  = y_row[p];
+      end
+    end
+  end
+
   always_comb begin
     case (step)
       2'd1: begin
         step_way  = path_w2;
-        step_bank = y_bank[path_pair];
-        step_row  = y_row[path_pair];
+        step_bank = pair_bank;
+        step_row  = pair_row;
       end
       2'd2: begin
         step_way  = path_w3;
@@ -601,8 +621,8 @@ module sbl_learn_search
     endcase
   end
 
-  assign step_key    = entry_key;
-  assign step_static = entry_static;
-  assign step_stamp  = entry_stamp;
+  assign step_key    = prb_key;
+  assign step_static = entry_static_q;
+  assign step_stamp  = entry_stamp_q;
 
 endmodule

@@ -163,4 +163,7 @@ sbl_way-stage-checks: $(sbl_way_NETLIST)
 sbl_way-floorplan-check: $(sbl_way_DIR)/2_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level sbl_way --def $(sbl_way_DIR)/2_place.def --self-test
 
-.PHONY: sbl_way-stage-checks sbl_way-floorplan-check
+sbl-floorplan-check: $(sbl_DIR)/2_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level sbl --def $(sbl_DIR)/2_place.def --lef $(WAY_VIEWS)/sbl_way.lef
+
+.PHONY: sbl_way-stage-checks sbl_way-floorplan-check sbl-floorplan-check

@@ -16,8 +16,15 @@ set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set die_width        364.000
-set die_height       324.000
+# Two partitions and an arm wide, two partitions and the bar tall. The
+# partition outline is the one in sbl_way.cfg.tcl, and the floorplan stops if
+# the partition's abstract does not match it.
+set way_width        176.000
+set way_height       129.330
+set arm_width        12.000
+set bar_height       48.000
+set die_width        [expr {2 * $way_width + $arm_width}]
+set die_height       [expr {2 * $way_height + $bar_height}]
 set core_margin      1.080
 set site             asap7sc7p5t
 
@@ -25,7 +32,6 @@ set partition_master sbl_way
 set partition_pin_layer M5
 set partition_corners {u_way0 {north west R0} u_way1 {north east MY}
                        u_way2 {south west MX} u_way3 {south east R180}}
-set bar_height       48.000
 set bar_row_halo     1.080
 
 set vlan_master      fakeram_256x64

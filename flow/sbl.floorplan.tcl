@@ -58,11 +58,15 @@ foreach inst $partitions {
   puts [format "floorplan: %s %s at (%.3f, %.3f)" $name $orient \
     [expr {$placed_x / double($dbu)}] [expr {$placed_y / double($dbu)}]]
 }
+set partition_width  [expr {[[[lindex $partitions 0] getMaster] getWidth] / double($dbu)}]
 set partition_height [expr {[[[lindex $partitions 0] getMaster] getHeight] / double($dbu)}]
 set bar_y0 $partition_height
 set bar_y1 [expr {$bar_y0 + $bar_height}]
 if {abs($die_height - 2 * $partition_height - $bar_height) > 1e-6} {
   error "floorplan: two partitions and the bar do not fill the die height"
+}
+if {abs($die_width - 2 * $partition_width - $arm_width) > 1e-6} {
+  error "floorplan: two partitions and the arm do not fill the die width"
 }
 
 # ----------------------------------------------------------------------------

@@ -15,9 +15,15 @@ set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# The eight banks and their channels set the width. The height is sized so
+# that the placed cells, taps and banks fill 56% of the core. They took
+# 12,394 um2 in run sbl_way_pins_at_centre, and 12,394 / 0.56 / 173.84 um of
+# core width gives 127.3 um, which is 471 rows of 0.27 um (56.1%).
 set die_width        176.000
-set die_height       138.000
 set core_margin      1.080
+set row_pitch        0.270
+set core_rows        471
+set die_height       [expr {2 * $core_margin + $core_rows * $row_pitch}]
 set site             asap7sc7p5t
 
 set bank_master      fakeram_256x128

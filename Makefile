@@ -27,8 +27,7 @@ early: sbl_way-place synth-sbl
 	$(SIGNOFF) run signoff/sbl_way.toml --early $(BUILD)/sbl_way/2_place.def --out $(CI_DIR)/sbl_way.early
 	$(SIGNOFF) run signoff/sbl.toml --early $(BUILD)/sbl/synth/sbl.v --out $(CI_DIR)/sbl.early
 
-floorplan-check: sbl_way-place
-	$(PYTHON) scripts/check_floorplan.py --level sbl_way --def $(BUILD)/sbl_way/2_place.def
+floorplan-check: sbl_way-floorplan-check sbl_way-stage-checks
 
 # ----------------------------------------------------------------------------
 # Models (outside CI)

@@ -82,7 +82,6 @@ module sbl_learn
   typedef enum logic [3:0] {
     S_IDLE,
     S_SEARCH,
-    S_LOAD,
     S_WRITE,
     S_WRITE_WAIT,
     S_REPORT,
@@ -197,6 +196,9 @@ module sbl_learn
   logic [KEY_BITS-1:0] step_key;
   logic                step_static;
   logic [7:0]          step_stamp;
+  logic                decide;
+  logic                step_load;
+  logic [1:0]          load_step;
 
   sbl_learn_search u_search (
     .clk               (clk),
@@ -218,7 +220,8 @@ module sbl_learn
     .target_bank       (target_bank),
     .target_row        (target_row),
     .step              (step),
-    .step_load         (state == S_LOAD),
+    .load_step         (load_step),
+    .step_load         (step_load),
     .step_way          (step_way),
     .step_bank         (step_bank),
     .step_row          (step_row),
@@ -304,9 +307,12 @@ module sbl_learn
   // --------------------------------------------------------------------------
   // Stash control
   // --------------------------------------------------------------------------
-  logic decide;
-
   assign decide = state == S_SEARCH && search_done;
+
+  // The entry of the next write step is loaded in the cycle before its write,
+  // at the decision or when the previous write is done.
+  assign step_load = decide || (state == S_WRITE_WAIT && done_wait_next == '0 && step != 2'd0);
+  assign load_step = decide ? (found_match ? 2'd0 : path_depth) : step - 2'd1;
 
   always_comb begin
     stash_wr_en     = 1'b0;
@@ -538,14 +544,14 @@ module sbl_learn
               K_ADD: begin
                 if (found_match) begin
                   result_code <= LST_UPDATED;
-                  state       <= S_LOAD;
+                  state       <= S_WRITE;
                 end else if (found_stash) begin
                   result_code <= LST_UPDATED;
                   result_loc  <= {1'b1, 10'd0, found_index};
                 end else if (found_path) begin
                   result_code <= LST_ADDED;
                   step        <= path_depth;
-                  state       <= S_LOAD;
+                  state       <= S_WRITE;
                 end else if (!stash_full) begin
                   result_code <= LST_STASHED;
                   result_loc  <= {1'b1, 10'd0, stash_free};
@@ -557,7 +563,7 @@ module sbl_learn
               K_DELETE: begin
                 if (found_match) begin
                   result_code <= LST_DELETED;
-                  state       <= S_LOAD;
+                  state       <= S_WRITE;
                 end else if (found_stash) begin
                   result_code <= LST_DELETED;
                   result_loc  <= {1'b1, 10'd0, found_index};
@@ -569,7 +575,7 @@ module sbl_learn
               default: begin
                 if (found_match || found_path) begin
                   step  <= found_match ? 2'd0 : path_depth;
-                  state <= S_LOAD;
+                  state <= S_WRITE;
                 end else begin
                   busy_q <= 1'b0;
                   state  <= S_IDLE;
@@ -577,10 +583,6 @@ module sbl_learn
               end
             endcase
           end
-        end
-
-        S_LOAD: begin
-          state <= S_WRITE;
         end
 
         S_WRITE: begin
@@ -592,7 +594,7 @@ module sbl_learn
           if (done_wait_next == '0) begin
             if (step != 2'd0) begin
               step  <= step - 2'd1;
-              state <= S_LOAD;
+              state <= S_WRITE;
             end else if (kind == K_DRAIN) begin
               busy_q <= 1'b0;
               state  <= S_IDLE;

@@ -29,6 +29,7 @@ module sbl_learn_search
 
   // move step, 0 for the command key, 1 and 2 for the occupants
   input  logic [1:0]                      step,
+  input  logic [1:0]                      load_step,
   input  logic                            step_load,
   output logic [1:0]                      step_way,
   output logic [2:0]                      step_bank,
@@ -525,7 +526,7 @@ module sbl_learn_search
 
   always_comb begin
     step_select = '0;
-    case (step)
+    case (load_step)
       2'd1:    step_select[1 + int'(path_w1)] = 1'b1;
       2'd2:    step_select[1 + WAYS + int'(path_pair)] = 1'b1;
       default: step_select[0] = 1'b1;

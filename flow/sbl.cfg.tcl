@@ -35,7 +35,10 @@ set partition_corners {u_way0 {north west R0} u_way1 {north east MY}
 set bar_row_halo     1.080
 
 set vlan_master      fakeram_256x64
-set vlan_pin_x       122.000
+# The VLAN table stands west of the logic, which spreads over about 80 to
+# 300 um of the bar. Inside that span it split the logic and left only M6
+# over its 42 um for the traffic across it.
+set vlan_pin_x       64.000
 set queue_master     fakeregfile_128x64
 set queue_x          242.000
 set queue_channel    8.000

@@ -21,10 +21,13 @@ if {$spare_anchor ne ""} {
 }
 
 # ----------------------------------------------------------------------------
-# Electrical repair and legal placement
+# Electrical and timing repair, legal placement
 # ----------------------------------------------------------------------------
+# Setup is repaired on ideal clocks here, so that the partition's timing views
+# and the top's long wires in the bar start from sized drivers.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_cell_placement

@@ -5,3 +5,13 @@ sbl_way_pins_at_centre,sbl_way,placement,39.2,0.0,-13.5,,,1130.4
 sbl_way_pins_at_centre,sbl_way,global route,15.9,0.0,-13.4,21,,1130.4
 sbl_first_global_route,sbl,placement,-36.6,-168.1,-5.5,,,3741.0
 sbl_first_global_route,sbl,global route,-115.6,-1245.3,-5.5,69,,3741.0
+outline_at_56_percent_first,sbl_way,placement,31.8,0.0,-12.0,,,1122.7
+outline_at_56_percent_first,sbl_way,global route,26.7,0.0,-11.9,17,,1122.7
+outline_at_56_percent_first,sbl,placement,-38.1,-522.1,-5.8,,,3745.8
+outline_at_56_percent_first,sbl,global route,-77.4,-1263.9,-5.8,514,,3745.8
+outline_at_56_percent_vlan,sbl,placement,-49.0,-519.0,-6.1,,,3732.4
+outline_at_56_percent_vlan,sbl,global route,-101.1,-1358.2,-5.9,109,,3732.4
+outline_at_56_percent,sbl_way,placement,50.3,0.0,-12.0,,,1114.0
+outline_at_56_percent,sbl_way,global route,40.7,0.0,-11.9,19,,1114.0
+outline_at_56_percent,sbl,placement,-16.5,-16.5,-6.4,,,3744.3
+outline_at_56_percent,sbl,global route,-3.7,-8.5,-5.9,60,,3744.3

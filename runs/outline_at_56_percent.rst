@@ -75,24 +75,24 @@ the RTL (``make eq-sbl_way-scan``).
 The figures of each run are compared below. Area is the standard-cell area
 without macros.
 
-=====================  ===========  ===========  ===========  ===========
-Figure                 Before       First        VLAN west    Repair
-=====================  ===========  ===========  ===========  ===========
-Partition outline      176 x 138    176 x 129.33 176 x 129.33 176 x 129.33
-Die                    364 x 324    364 x 306.66 364 x 306.66 364 x 306.66
-Utilization            52.5%        56.0%        56.0%        56.0%
-Partition WNS placed   +39.2 ps     +31.8 ps     +31.8 ps     +50.3 ps
-Partition WNS routed   +15.9 ps     +26.7 ps     +26.7 ps     +40.7 ps
-Partition overflow     21           17           17           19
-Partition cell area    1,130.4 um2  1,122.7 um2  1,122.7 um2  1,114.0 um2
-Top WNS placed         -36.6 ps     -38.1 ps     -49.0 ps     -16.5 ps
-Top TNS placed         -168.1 ps    -522.1 ps    -519.0 ps    -16.5 ps
-Top WNS routed         -115.6 ps    -77.4 ps     -101.1 ps    -3.7 ps
-Top TNS routed         -1,245.3 ps  -1,263.9 ps  -1,358.2 ps  -8.5 ps
-Top hold (fast)        -5.5 ps      -5.8 ps      -6.1 ps      -5.9 ps
-Top overflow           69           514          109          60
-Top cell area          3,741.0 um2  3,745.8 um2  3,732.4 um2  3,744.3 um2
-=====================  ===========  ===========  ===========  ===========
+=====================  ============  ============  ============  ============
+Figure                 Before        First         VLAN west     Repair
+=====================  ============  ============  ============  ============
+Partition outline      176 x 138     176 x 129.33  176 x 129.33  176 x 129.33
+Die                    364 x 324     364 x 306.66  364 x 306.66  364 x 306.66
+Utilization            52.5%         56.0%         56.0%         56.0%
+Partition WNS placed   +39.2 ps      +31.8 ps      +31.8 ps      +50.3 ps
+Partition WNS routed   +15.9 ps      +26.7 ps      +26.7 ps      +40.7 ps
+Partition overflow     21            17            17            19
+Partition cell area    1,130.4 um2   1,122.7 um2   1,122.7 um2   1,114.0 um2
+Top WNS placed         -36.6 ps      -38.1 ps      -49.0 ps      -16.5 ps
+Top TNS placed         -168.1 ps     -522.1 ps     -519.0 ps     -16.5 ps
+Top WNS routed         -115.6 ps     -77.4 ps      -101.1 ps     -3.7 ps
+Top TNS routed         -1,245.3 ps   -1,263.9 ps   -1,358.2 ps   -8.5 ps
+Top hold (fast)        -5.5 ps       -5.8 ps       -6.1 ps       -5.9 ps
+Top overflow           69            514           109           60
+Top cell area          3,741.0 um2   3,745.8 um2   3,732.4 um2   3,744.3 um2
+=====================  ============  ============  ============  ============
 
 The "before" column holds runs ``sbl_way_pins_at_centre`` and
 ``sbl_first_global_route``. Both levels now meet the target at placement

@@ -137,9 +137,36 @@ path then meets. Only the RTL or the budget can remove the two crossings.
 The paths into ``acc_wdata[120]`` to ``[127]`` run from the state register
 through the choice of the entry, a select net of 38 fF and seven levels of
 the check-bit encoder. Commits ``02097cb`` and ``bf92e8e`` register the entry
-ahead of the encoder, and were not synthesized for these runs.
+ahead of the encoder. They were not synthesized for the three runs, but for
+the one in section 5.
 
-5. Checks
+5. Current RTL
+==============
+
+The top was synthesized again from the RTL of commit ``bf92e8e`` and laid out
+on the flow of the last run (run ``outline_at_56_percent_current_rtl``, stage
+input hash of the global route ``b97df41cc6256e98``). Its figures are
+compared below with those of the held netlist.
+
+=====================  ============  ============
+Figure                 RTL 6a1917b   RTL bf92e8e
+=====================  ============  ============
+Top WNS placed         -16.5 ps      -15.4 ps
+Top TNS placed         -16.5 ps      -15.4 ps
+Top WNS routed         -3.7 ps       -43.6 ps
+Top TNS routed         -8.5 ps       -310.9 ps
+Top overflow           60            39
+Top cell area          3,744.3 um2   3,687.1 um2
+=====================  ============  ============
+
+At placement only ``rst_n`` to ``lrn_ready`` fails. After global route the
+check bits of ``acc_wdata`` and ``ent_rdata`` still fail. The worst path runs
+from ``u_learn.state[3]`` through the state decode and a select net of 31 fF
+into the choice of the encoder's input word, and then over 13.6 fF of wire
+through five levels of the encoder into ``acc_wdata[125]``. The choice by
+state thus still lies in the same cycle as the encoder.
+
+6. Checks
 =========
 
 The floorplan checks of both levels passed (``make sbl_way-floorplan-check``,
@@ -147,12 +174,13 @@ with its self-test, and ``make sbl-floorplan-check``), as did the stage
 checks (``make sbl_way-stage-checks``) and the early sign-off run on the
 placed partition.
 
-6. Open points
+7. Open points
 ==============
 
 The following was not met or not checked in these runs.
 
 * ``rst_n`` to ``lrn_ready`` misses by 16.5 ps at placement.
-* The top was not run on the current RTL of the learning engine.
+* On the current RTL the check bits of ``acc_wdata`` and ``ent_rdata`` miss
+  by up to 43.6 ps after global route.
 * Hold is not repaired. DRC is not counted before detailed routing.
 * The partitions are placed, not routed, views.

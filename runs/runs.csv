@@ -15,3 +15,5 @@ outline_at_56_percent,sbl_way,placement,50.3,0.0,-12.0,,,1114.0
 outline_at_56_percent,sbl_way,global route,40.7,0.0,-11.9,19,,1114.0
 outline_at_56_percent,sbl,placement,-16.5,-16.5,-6.4,,,3744.3
 outline_at_56_percent,sbl,global route,-3.7,-8.5,-5.9,60,,3744.3
+outline_at_56_percent_current_rtl,sbl,placement,-15.4,-15.4,-6.5,,,3687.1
+outline_at_56_percent_current_rtl,sbl,global route,-43.6,-310.9,-6.3,39,,3687.1

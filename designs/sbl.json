@@ -52,15 +52,26 @@
     "files": [
       "tb/sbl_tb_pkg.sv",
       "tb/sbl_tb_board.sv",
+      "tb/sbl_tb_stim.sv",
       "tb/sbl_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=learn +seed=1",
+      "+test=learn +seed=2",
+      "+test=workload +seed=1",
+      "+test=resets +seed=1",
+      "+test=apb +seed=1",
+      "+test=ecc +seed=1",
+      "+test=stash +seed=1",
+      "+test=aging +seed=1",
+      "+test=blocks +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -40,22 +40,34 @@
       "rtl/sbl.sv",
       "tb/sbl_tb_pkg.sv",
       "tb/sbl_tb_board.sv",
+      "tb/sbl_tb_stim.sv",
       "tb/sbl_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "instance": "dut.u_way0",
     "plusargs": [
-      "+test=workload"
+      "+test=learn +seed=1",
+      "+test=learn +seed=2",
+      "+test=workload +seed=1",
+      "+test=resets +seed=1",
+      "+test=apb +seed=1",
+      "+test=ecc +seed=1",
+      "+test=stash +seed=1",
+      "+test=aging +seed=1",
+      "+test=blocks +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/sbl_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

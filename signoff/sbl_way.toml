@@ -55,6 +55,15 @@ load_ff = 4.0
 name  = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]
 
+# the top's memories, for the testbench that runs the partition in place
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

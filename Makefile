@@ -16,11 +16,11 @@ CI_DIR  := $(BUILD)/ci
 # ----------------------------------------------------------------------------
 ci: function model-python sbl_way-place eq-sbl_way-synth eq-sbl_way-scan early floorplan-check
 
-# lock, design description, testbench and mutants at each level
+# lock, design description, testbench, coverage and mutants at each level
 function:
 	@mkdir -p $(CI_DIR)
-	$(SIGNOFF) run signoff/sbl_way.toml --only lock,design,bench,mutants --out $(CI_DIR)/sbl_way.function
-	$(SIGNOFF) run signoff/sbl.toml --only lock,design,bench,mutants --out $(CI_DIR)/sbl.function
+	$(SIGNOFF) run signoff/sbl_way.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/sbl_way.function
+	$(SIGNOFF) run signoff/sbl.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/sbl.function
 
 # constraints and taps before routing: the placed partition, the top's netlist
 early: sbl_way-place synth-sbl

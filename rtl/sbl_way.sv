@@ -453,10 +453,12 @@ module sbl_way
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  a_c5_single_read : assert property (@(posedge clk) disable iff (!rst_q)
+  // Checks wait for the reset at the port, so a random start state before it is
+  // not taken as a fault.
+  a_c5_single_read : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_q !== 1'b1)
     !(c4_valid && c4_read));
 
-  a_one_access : assert property (@(posedge clk) disable iff (!rst_q)
+  a_one_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_q !== 1'b1)
     !(acc_valid_q && buffer_pending));
 
 endmodule

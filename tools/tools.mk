@@ -79,5 +79,12 @@ eq-sbl_way-scan: $(EQ_PLACED_DB_sbl_way) $(BUILD)/sbl_way/synth/sbl_way.v
 	RTL_FILES="$(call design_files,sbl_way)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_sbl_way)" EQ_RUN="$(EQ_RUN)" \
 	  tools/eqcheck/run_job.sh scan sbl_way $(EQ_PLACED_sbl_way) $(BUILD)/sbl_way/synth
 
+# ------------------------------------------------------------------------
+# Testbench in the four-state simulator
+# ------------------------------------------------------------------------
+.PHONY: bench-4state
+bench-4state:
+	tools/sim/bench_runs.sh $(DESIGNS)/sbl.json $(BUILD)/sim/4state
+
 .PHONY: FORCE
 FORCE:

@@ -108,7 +108,6 @@ module sbl_learn
   logic [KEY_BITS-1:0] cmd_key;
   logic [2:0]          drain_index;
   logic [1:0]          step;
-  logic                zero_write;
   logic [3:0]          result_code;
   logic [13:0]         result_loc;
   logic                busy_q;
@@ -193,12 +192,10 @@ module sbl_learn
   logic [1:0]          step_way;
   logic [2:0]          step_bank;
   logic [7:0]          step_row;
-  logic [KEY_BITS-1:0] step_key;
-  logic                step_static;
-  logic [7:0]          step_stamp;
-  logic                decide;
-  logic                step_load;
   logic [1:0]          load_step;
+  logic [KEY_BITS-1:0] load_key;
+  logic                load_static;
+  logic [7:0]          load_stamp;
 
   sbl_learn_search u_search (
     .clk               (clk),
@@ -220,14 +217,13 @@ module sbl_learn
     .target_bank       (target_bank),
     .target_row        (target_row),
     .step              (step),
-    .load_step         (load_step),
-    .step_load         (step_load),
     .step_way          (step_way),
     .step_bank         (step_bank),
     .step_row          (step_row),
-    .step_key          (step_key),
-    .step_static       (step_static),
-    .step_stamp        (step_stamp),
+    .load_step         (load_step),
+    .load_key          (load_key),
+    .load_static       (load_static),
+    .load_stamp        (load_stamp),
     .prb_req           (prb_req),
     .prb_key           (prb_key),
     .prb_grant         (prb_grant),
@@ -281,6 +277,13 @@ module sbl_learn
   logic                  entry_way_read;
   logic                  entry_stash_read;
   logic                  entry_stash_write;
+  logic                  decide;
+  logic                  step_load;
+  logic                  encode_load;
+  logic [DATA_BITS-1:0]  entry_word;
+  logic [DATA_BITS-1:0]  step_word;
+  logic                  step_write;
+  logic [DATA_BITS-1:0]  encode_next;
   logic [DATA_BITS-1:0]  encode_data;
   logic [ENTRY_BITS-1:0] encode_word;
 
@@ -289,14 +292,42 @@ module sbl_learn
   assign entry_stash_read  = state == S_ENTRY && ent_stash && ent_op == ENT_OP_READ;
   assign entry_stash_write = state == S_ENTRY && ent_stash && (ent_op == ENT_OP_WRITE || ent_op == ENT_OP_RAW);
 
+  assign decide = state == S_SEARCH && search_done;
+
+  // The entry of the next write step is loaded in the cycle before its write,
+  // at the decision or when the previous write is done.
+  assign step_load = decide || (state == S_WRITE_WAIT && done_wait_next == '0 && step != 2'd0);
+  assign load_step = (state == S_SEARCH) ? (found_match ? 2'd0 : path_depth) : step - 2'd1;
+
+  // The encoder's input word is registered in the cycle before the write or
+  // entry operation, so neither the state decode nor the source select shares
+  // a cycle with the encoder. A deletion and an aging clear write zero words.
+  assign encode_load = entry_take || step_load || state == S_AGE_READ;
+
   always_comb begin
-    encode_data = '0;
-    if (state == S_WRITE && !zero_write)
-      encode_data = {12'd0, step_stamp, step_static, 1'b1, step_key};
-    else if (state == S_ENTRY && ent_stash)
-      encode_data = {12'd0, stash_rd_stamp, stash_rd_static, stash_rd_valid, stash_rd_key};
-    else if (state == S_ENTRY)
-      encode_data = ent_wdata[DATA_BITS-1:0];
+    entry_word = ent_wdata[DATA_BITS-1:0];
+    if (ent_stash)
+      entry_word = {12'd0, stash_rd_stamp, stash_rd_static, stash_rd_valid, stash_rd_key};
+  end
+
+  assign step_word  = {12'd0, load_stamp, load_static, 1'b1, load_key};
+  assign step_write = state != S_IDLE && state != S_AGE_READ && kind != K_DELETE;
+
+  // The two sources are ORed instead of chained, so that the step entry,
+  // which arrives last, passes a single gate before the register.
+  assign encode_next = ((state == S_IDLE) ? entry_word : '0) | (step_write ? step_word : '0);
+
+  logic encode_gclk;
+
+  sbl_clock_gate u_encode_gate (
+    .clk     (clk),
+    .en      (encode_load),
+    .test_en (scan_en),
+    .gclk    (encode_gclk)
+  );
+
+  always_ff @(posedge encode_gclk) begin
+    encode_data <= encode_next;
   end
 
   sbl_ecc_enc u_encode (
@@ -307,13 +338,6 @@ module sbl_learn
   // --------------------------------------------------------------------------
   // Stash control
   // --------------------------------------------------------------------------
-  assign decide = state == S_SEARCH && search_done;
-
-  // The entry of the next write step is loaded in the cycle before its write,
-  // at the decision or when the previous write is done.
-  assign step_load = decide || (state == S_WRITE_WAIT && done_wait_next == '0 && step != 2'd0);
-  assign load_step = decide ? (found_match ? 2'd0 : path_depth) : step - 2'd1;
-
   always_comb begin
     stash_wr_en     = 1'b0;
     stash_wr_index  = drain_index;
@@ -372,7 +396,7 @@ module sbl_learn
     end
   end
 
-  assign stash_rd_index = (state == S_ENTRY) ? ent_row[2:0] : stash_oldest;
+  assign stash_rd_index = (state == S_DRAIN) ? stash_oldest : ent_row[2:0];
 
   // --------------------------------------------------------------------------
   // Access completion
@@ -537,7 +561,6 @@ module sbl_learn
         S_SEARCH: begin
           if (search_done) begin
             step       <= '0;
-            zero_write <= kind == K_DELETE;
             result_loc <= target_loc;
             state      <= S_REPORT;
             case (kind)

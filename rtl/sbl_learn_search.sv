@@ -29,14 +29,15 @@ module sbl_learn_search
 
   // move step, 0 for the command key, 1 and 2 for the occupants
   input  logic [1:0]                      step,
-  input  logic [1:0]                      load_step,
-  input  logic                            step_load,
   output logic [1:0]                      step_way,
   output logic [2:0]                      step_bank,
   output logic [7:0]                      step_row,
-  output logic [KEY_BITS-1:0]             step_key,
-  output logic                            step_static,
-  output logic [7:0]                      step_stamp,
+
+  // entry of the step to be written next
+  input  logic [1:0]                      load_step,
+  output logic [KEY_BITS-1:0]             load_key,
+  output logic                            load_static,
+  output logic [7:0]                      load_stamp,
 
   // probe
   output logic                            prb_req,
@@ -560,26 +561,25 @@ module sbl_learn_search
     end
   end
 
-  // The probe key register also holds the entry of each move step, so the
-  // write data leaves a register and no search path reaches the encoder.
-  logic                entry_gclk;
-  logic                entry_static_q;
-  logic [7:0]          entry_stamp_q;
+  logic probe_gclk;
 
-  sbl_clock_gate u_entry_gate (
+  sbl_clock_gate u_probe_gate (
     .clk     (clk),
-    .en      (issue_load || step_load),
+    .en      (issue_load),
     .test_en (scan_en),
-    .gclk    (entry_gclk)
+    .gclk    (probe_gclk)
   );
 
-  always_ff @(posedge entry_gclk) begin
-    prb_key        <= entry_key;
-    entry_static_q <= entry_static;
-    entry_stamp_q  <= entry_stamp;
+  always_ff @(posedge probe_gclk) begin
+    prb_key <= entry_key;
   end
 
   assign prb_req = issue_valid;
+
+  // The engine registers the step entry in its write data register.
+  assign load_key    = entry_key;
+  assign load_static = entry_static;
+  assign load_stamp  = entry_stamp;
 
   // --------------------------------------------------------------------------
   // Step slots
@@ -621,9 +621,5 @@ module sbl_learn_search
       end
     endcase
   end
-
-  assign step_key    = prb_key;
-  assign step_static = entry_static_q;
-  assign step_stamp  = entry_stamp_q;
 
 endmodule

@@ -127,3 +127,23 @@ proc check_cell_placement {} {
     flow_error "cell placement" [list $result]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# One line a marker, its rule and layer, from the router's check report
+proc drc_markers {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set found {}
+  set rule ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*violation type:\s*(.+)$} $line -> rule]} continue
+    if {[regexp {^\s*bbox = (.+)$} $line -> box] && $rule ne ""} {
+      lappend found "$rule $box"
+      set rule ""
+    }
+  }
+  return $found
+}

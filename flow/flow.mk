@@ -58,6 +58,7 @@ define level_rules
 $(1)_DIR     := $(BUILD)/$(1)
 $(1)_NETLIST ?= $(BUILD)/$(1)/synth/$(1).v
 $(1)_SDC     ?= $(BUILD)/$(1)/synth/$(1).sdc
+$(1)_LAYOUT_SDC := $(BUILD)/$(1)/layout_sdc/$(1).sdc
 
 $$($(1)_DIR)/1_floorplan.inputs: $$($(1)_NETLIST) $$($(1)_EXTRA_INPUTS) FORCE
 	$$(call hash_inputs,$$($(1)_NETLIST) $$($(1)_SDC) $(FLOW_COMMON) flow/$(1).cfg.tcl \
@@ -73,6 +74,18 @@ $$($(1)_DIR)/3_grt.inputs: $$($(1)_DIR)/2_place.inputs FORCE
 	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/3_grt.tcl \
 	  $$(wildcard $(HOOKS_DIR)/grt.tcl))
 
+$$($(1)_DIR)/4_cts.inputs: $$($(1)_DIR)/3_grt.inputs FORCE
+	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/4_cts.tcl flow/macro_clocks.tcl \
+	  $$(wildcard $(HOOKS_DIR)/cts.tcl))
+
+$$($(1)_DIR)/5_route.inputs: $$($(1)_DIR)/4_cts.inputs FORCE
+	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/5_route.tcl \
+	  $$(wildcard $(HOOKS_DIR)/route.tcl $(HOOKS_DIR)/routed.tcl))
+
+$$($(1)_DIR)/6_finish.inputs: $$($(1)_DIR)/5_route.inputs FORCE
+	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/6_finish.tcl \
+	  $$(wildcard $(HOOKS_DIR)/finish.tcl))
+
 $$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/1_floorplan.inputs
 	$$(call run_stage,$(1),1_floorplan)
 
@@ -81,6 +94,23 @@ $$($(1)_DIR)/2_place.odb: $$($(1)_DIR)/2_place.inputs $$($(1)_DIR)/1_floorplan.o
 
 $$($(1)_DIR)/3_grt.odb: $$($(1)_DIR)/3_grt.inputs $$($(1)_DIR)/2_place.odb
 	$$(call run_stage,$(1),3_grt)
+
+# From the tree on, the stages read a copy of the constraints with scan_en
+# free, so that the shift paths get hold repair along with the functional
+# ones. Sign-off holds scan_en in each mode.
+$$($(1)_LAYOUT_SDC): $$($(1)_SDC)
+	@mkdir -p $$(@D)
+	@for file in $$(dir $$<)*.sdc $$(dir $$<)*.tcl; do \
+	  sed '/set_case_analysis .*scan_en/d' $$$$file > $$(@D)/$$$$(basename $$$$file); done
+
+$$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.inputs $$($(1)_DIR)/3_grt.odb $$($(1)_LAYOUT_SDC)
+	$$(call run_stage,$(1),4_cts,$$($(1)_LAYOUT_SDC))
+
+$$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.inputs $$($(1)_DIR)/4_cts.odb
+	$$(call run_stage,$(1),5_route,$$($(1)_LAYOUT_SDC))
+
+$$($(1)_DIR)/6_finish.odb: $$($(1)_DIR)/6_finish.inputs $$($(1)_DIR)/5_route.odb
+	$$(call run_stage,$(1),6_finish,$$($(1)_LAYOUT_SDC))
 
 # Pictures of the global route: the layout for the documents, and the
 # router's demand against track capacity for the run records.
@@ -101,17 +131,21 @@ $(1)-congestion: $$($(1)_DIR)/reports/3_grt.congestion.png
 $(1)-floorplan: $$($(1)_DIR)/1_floorplan.odb
 $(1)-place:     $$($(1)_DIR)/2_place.odb
 $(1)-grt:       $$($(1)_DIR)/3_grt.odb
+$(1)-cts:       $$($(1)_DIR)/4_cts.odb
+$(1)-route:     $$($(1)_DIR)/5_route.odb
+$(1)-finish:    $$($(1)_DIR)/6_finish.odb
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-grt $(1)-picture $(1)-congestion
+.PHONY: $(1)-floorplan $(1)-place $(1)-grt $(1)-cts $(1)-route $(1)-finish $(1)-picture $(1)-congestion
 endef
 
 # The log is written beside the stage's outputs, and the stage's .odb is
-# written last, so a failed run leaves no target behind.
+# written last, so a failed run leaves no target behind. A third argument
+# names other constraints than the synthesis copy.
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "stage $(1) $(2)"
 	@rm -f $(BUILD)/$(1)/$(2).odb
-	@$(call stage_env,$(1)) $(PNR_RUN) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	@$(call stage_env,$(1)) $(if $(3),SDC_FILE=$(3)) $(PNR_RUN) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; rm -f $(BUILD)/$(1)/$(2).odb; exit 1; }
 	@grep '^figure ' $(BUILD)/$(1)/logs/$(2).log || true
 endef
@@ -120,10 +154,51 @@ $(eval $(call level_rules,sbl_way))
 $(eval $(call level_rules,sbl))
 
 # ----------------------------------------------------------------------------
+# Final database and GDS
+# ----------------------------------------------------------------------------
+# The GDS is merged by KLayout from the final DEF and the cells' GDS, with the
+# platform's layer map. Its technology file is generated beside the DEF,
+# since the LEF paths in it count from the DEF's folder. The platform ships
+# no layout of the fakeram macros, so their cells stay empty.
+cfg_list = $(shell sed -n 's/^set $(2) *{\(.*\)}.*/\1/p' flow/$(1).cfg.tcl)
+GDS_ALLOW_EMPTY ?= fakeram.*
+
+define final_rules
+$(1)_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $$(foreach vt,$$(call cfg_list,$(1),cell_vts),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$$(vt)_1x_220121a.lef) \
+  $$(foreach master,$$(call cfg_list,$(1),macro_masters),$(PLATFORM_DIR)/lef/$$(master).lef)
+$(1)_GDS_CELLS := $$(foreach vt,$$(call cfg_list,$(1),cell_vts),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$$(vt)_220121a.gds)
+
+$$($(1)_DIR)/final.def: $$($(1)_DIR)/6_finish.odb
+	cp $$($(1)_DIR)/6_finish.odb $$($(1)_DIR)/final.odb
+	cp $$($(1)_DIR)/6_finish.def $$@
+
+$$($(1)_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
+	  --lef-files $$($(1)_GDS_LEFS) --reference-dir $$($(1)_DIR)
+
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.def $$($(1)_DIR)/klayout.lyt
+	@echo "gds $(1)"
+	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(1) -rd in_def=$$< \
+	  -rd in_files="$$($(1)_GDS_CELLS)" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$$($(1)_DIR)/klayout.lyt -rd out_file=$$($(1)_DIR)/merging.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py > $$($(1)_DIR)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $$($(1)_DIR)/logs/gds.log; rm -f $$($(1)_DIR)/merging.gds; exit 1; }
+	@mv $$($(1)_DIR)/merging.gds $$@
+	@grep -E 'WARNING|ERROR' $$($(1)_DIR)/logs/gds.log || true
+
+$(1)-gds: $$($(1)_DIR)/final.gds
+.PHONY: $(1)-gds
+endef
+
+$(eval $(call final_rules,sbl_way))
+
+# ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
-# The placed partition stands in for the routed one until that exists. Its
-# constraints lose their set_driving_cell lines for the timing views.
+# The top's floorplan and placement read the placed partition's views, so
+# that they can start before the partition is routed. Their constraints lose
+# their set_driving_cell lines.
 $(WAY_VIEWS)/sbl_way.inputs: $(sbl_way_DIR)/2_place.inputs FORCE
 	$(call hash_inputs,$< flow/abstract.tcl $(FLOW_COMMON) flow/sbl_way.cfg.tcl)
 
@@ -145,7 +220,32 @@ define write_view
 	  || { tail -n 30 $(sbl_way_DIR)/logs/abstract.$(1).log; rm -f $$@; exit 1; }
 endef
 
-sbl_way-views: $(WAY_VIEWS)/sbl_way.lef $(WAY_VIEWS)/sbl_way.fast.lib
+sbl_way-placed-views: $(WAY_VIEWS)/sbl_way.lef $(WAY_VIEWS)/sbl_way.fast.lib
+.PHONY: sbl_way-placed-views
+
+# The routed partition's views, one corner a session, from its extracted
+# wires. The top's sign-off reads these.
+ROUTED_VIEWS := $(BUILD)/sbl_way/views
+
+$(ROUTED_VIEWS)/sbl_way.inputs: $(sbl_way_DIR)/6_finish.inputs FORCE
+	$(call hash_inputs,$< flow/views.tcl $(FLOW_COMMON) flow/sbl_way.cfg.tcl)
+
+define routed_view_rule
+$(ROUTED_VIEWS)/sbl_way_$(1).lib: $(ROUTED_VIEWS)/sbl_way.inputs $(sbl_way_DIR)/6_finish.odb $(sbl_way_LAYOUT_SDC)
+	@mkdir -p $(ROUTED_VIEWS) $(sbl_way_DIR)/logs
+	@for file in $(dir $(sbl_way_LAYOUT_SDC))*.sdc $(dir $(sbl_way_LAYOUT_SDC))*.tcl; do \
+	  sed '/set_driving_cell/d' $$$$file > $(ROUTED_VIEWS)/$$$$(basename $$$$file); done
+	@echo "view sbl_way $(1)"
+	@$(call stage_env,sbl_way) CORNERS=$(1) SDC_FILE=$(ROUTED_VIEWS)/$(notdir $(sbl_way_LAYOUT_SDC)) \
+	  VIEWS_DIR=$(ROUTED_VIEWS) $(PNR_RUN) flow/views.tcl > $(sbl_way_DIR)/logs/views.$(1).log 2>&1 \
+	  || { tail -n 30 $(sbl_way_DIR)/logs/views.$(1).log; rm -f $$@; exit 1; }
+endef
+
+$(foreach corner,slow typical fast,$(eval $(call routed_view_rule,$(corner))))
+
+$(ROUTED_VIEWS)/sbl_way.lef: $(ROUTED_VIEWS)/sbl_way_slow.lib
+
+sbl_way-views: $(ROUTED_VIEWS)/sbl_way.lef $(ROUTED_VIEWS)/sbl_way_typical.lib $(ROUTED_VIEWS)/sbl_way_fast.lib
 .PHONY: sbl_way-views
 
 FORCE:

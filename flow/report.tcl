@@ -13,7 +13,9 @@ proc design_figures {} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
-    if {[$master isBlock]} {
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    } elseif {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
     } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
       set tap_area [expr {$tap_area + $area}]

@@ -9,7 +9,7 @@ set cell_vts      {R L SL}
 set macro_masters {fakeram_256x128}
 set block_masters {}
 set block_lefs    {}
-set block_libs    {slow {} fast {}}
+set block_libs    {slow {} typical {} fast {}}
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # ----------------------------------------------------------------------------
@@ -80,3 +80,48 @@ set spare_gates      {INVx1 2 BUFx2 2 NAND2x1 2 NOR2x1 2 AND2x2 2 OR2x2 2 XOR2x2
 set spare_flops      {DFFHQNx1 4}
 set spare_vt         R
 set spare_clock_port clk
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Clock wires are estimated on M5, which has about a third of the resistance
+# of the platform's default for clocks.
+set clock_wire_layer M5
+set cts_max_skew     20.0
+
+# The bank clock pins stand at the far end of the banks, 84 um from the rows.
+# Their wires take the second width of each layer's width table, a fifth of
+# the resistance of the narrow wire.
+set macro_clock_port       clk
+set macro_clock_pin        clk
+set macro_clock_buffer     BUFx12f_ASAP7_75t_SL
+set macro_clock_root       BUFx16f_ASAP7_75t_SL
+set macro_clock_delay      BUFx4f_ASAP7_75t_R
+set macro_clock_rule       {width {M4:M5 0.120 M6 0.160} spacing {M4:M6 0.048}}
+set macro_clock_row_gap    1.6
+set macro_clock_lead       42.0
+set macro_clock_max_delays 8
+
+# ----------------------------------------------------------------------------
+# Timing repair after the tree
+# ----------------------------------------------------------------------------
+set setup_margin     5.0
+set hold_margin      8.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The bank pins escape upward through the channels on M3 and M5, which the
+# placement's 25% reserve left one or two tracks short at the channel mouths.
+set route_adjustment {M2 0.25 M3 0.10 M4 0.25 M5 0.00 M6 0.25}
+set route_min_slack  -10.0
+set antenna_diode    ""
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+# Decaps take most of the free rows, so the layout holds some 20,000 fillers
+# instead of 200,000 one- and two-site ones.
+set fill_masters     {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+                      DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_*
+                      FILLERxp5_ASAP7_75t_*}

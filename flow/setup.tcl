@@ -29,13 +29,13 @@ foreach lef $block_lefs {
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
-# The SRAM views are typical only, so both corners read the same file and the
+# The SRAM views are typical only, so every corner reads the same file and the
 # constraints derate them. A session that writes a timing view loads one
 # corner alone (CORNERS).
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
 define_corners {*}$corners
 foreach corner $corners {
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS typical TT fast FF} $corner]
   foreach vt $cell_vts {
     set tag [dict get {R RVT L LVT SL SLVT} $vt]
     foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {

@@ -1,0 +1,59 @@
+# ============================================================================
+# 4_cts.tcl : clock tree, macro clocks, repair after the tree
+# ============================================================================
+source $::env(FLOW_DIR)/setup.tcl
+load_stage $build/3_grt.odb
+run_hook cts
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set_wire_rc -clock -layer $clock_wire_layer
+
+set macro_clock_cells {}
+if {[info exists macro_clock_pin]} {
+  source $flow_dir/macro_clocks.tcl
+  detach_macro_clocks
+}
+
+clock_tree_synthesis -max_skew $cts_max_skew
+
+if {[info exists macro_clock_pin]} {
+  build_macro_clocks
+  delay_register_tree
+  set_dont_touch [get_cells $macro_clock_cells]
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets from the tree
+# ----------------------------------------------------------------------------
+# The constraints are read again once the tree stands, so that every port
+# delay counts from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_cell_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_supplies {VDD VSS}
+check_timing_setup
+
+estimate_parasitics -placement
+if {[info exists macro_clock_pin]} {
+  report_macro_clock_leads
+}
+report_clock_skew -digits 1
+report_stage 4_cts
+write_stage 4_cts

@@ -1,0 +1,87 @@
+# ============================================================================
+# 5_route.tcl : global route, repair on routed estimates, detailed route
+# ============================================================================
+source $::env(FLOW_DIR)/setup.tcl
+set ::clock_tree_built 1
+load_stage $build/4_cts.odb
+set_wire_rc -clock -layer $clock_wire_layer
+run_hook route
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+proc route_globally {report} {
+  set text ""
+  with_output_to_variable text {
+    global_route -congestion_iterations 50 -allow_congestion -verbose \
+      -congestion_report_file $report
+  }
+  puts -nonewline $text
+  route_overflow $text
+}
+
+file mkdir $build/reports
+route_globally $build/reports/5_route.congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Repair on routed estimates
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_cell_placement
+global_connect
+
+set overflow [route_globally $build/reports/5_route.congestion.rpt]
+estimate_parasitics -global_routing
+report_timing_paths 5_grt
+
+# Detailed routing starts only from a clean global route with timing close
+# to met.
+set setup_slack [worst_slack -max -corner slow]
+set hold_slack  [worst_slack -min -corner fast]
+if {$overflow > 0} {
+  flow_error "global route overflow" [list "$overflow gcells over capacity"]
+}
+if {$setup_slack < $route_min_slack || $hold_slack < $route_min_slack} {
+  flow_error "timing before detailed routing" \
+    [list [format "setup %.1f ps, hold %.1f ps, %.1f ps allowed" $setup_slack $hold_slack $route_min_slack]]
+}
+puts [format "global route: setup %.1f ps, hold %.1f ps, overflow %d" $setup_slack $hold_slack $overflow]
+write_guides $build/5_route.guide
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $build/reports/5_route.drc.rpt -verbose 1
+run_hook routed
+
+# The platform's LEF has no antenna rules, so this normally finds nothing.
+if {[check_antennas -report_file $build/reports/5_route.antenna.rpt] > 0} {
+  if {$antenna_diode eq ""} {
+    flow_error "antenna rules" [list "violations, and no diode cell to repair them"]
+  }
+  repair_antennas $antenna_diode
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $build/reports/5_route.drc.rpt -verbose 1
+}
+
+# The database is written before extraction, which drops the router's patches.
+write_stage 5_route
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_route.spef
+read_spef $build/5_route.spef
+report_stage 5_route [dict create overflow $overflow]

@@ -1,0 +1,40 @@
+# ============================================================================
+# 6_finish.tcl : fillers, supply connections, final checks and database
+# ============================================================================
+source $::env(FLOW_DIR)/setup.tcl
+set ::clock_tree_built 1
+load_stage $build/5_route.odb
+run_hook finish
+
+# ----------------------------------------------------------------------------
+# Fillers and supplies
+# ----------------------------------------------------------------------------
+filler_placement $fill_masters
+global_connect
+check_cell_placement
+check_supplies {VDD VSS}
+
+# ----------------------------------------------------------------------------
+# Routing checks
+# ----------------------------------------------------------------------------
+file mkdir $build/reports
+drt::check_drc -output_file $build/reports/6_finish.drc.rpt
+set markers [drc_markers $build/reports/6_finish.drc.rpt]
+if {[llength $markers]} {
+  flow_error "routing rules" $markers
+}
+set antenna_violations [check_antennas -report_file $build/reports/6_finish.antenna.rpt]
+if {$antenna_violations > 0} {
+  flow_error "antenna rules" [list "$antenna_violations violations"]
+}
+
+# The database is written before extraction, which drops the router's patches.
+write_stage 6_finish
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_finish.spef
+read_spef $build/6_finish.spef
+report_stage 6_finish [dict create drc [llength $markers]]

@@ -63,15 +63,17 @@
     ],
     "seconds": 40,
     "plusargs": [
+      "+test=workload",
       "+test=learn +seed=1",
       "+test=learn +seed=2",
-      "+test=workload +seed=1",
-      "+test=resets +seed=1",
-      "+test=apb +seed=1",
-      "+test=ecc +seed=1",
-      "+test=stash +seed=1",
-      "+test=aging +seed=1",
-      "+test=blocks +seed=1"
+      "+test=resets",
+      "+test=apb",
+      "+test=ecc",
+      "+test=code",
+      "+test=stash",
+      "+test=relocation",
+      "+test=aging",
+      "+test=blocks"
     ]
   },
   "spec": "doc/spec.rst",

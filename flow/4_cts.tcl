@@ -6,6 +6,19 @@ load_stage $build/3_grt.odb
 run_hook cts
 
 # ----------------------------------------------------------------------------
+# Output buffers
+# ----------------------------------------------------------------------------
+# An output whose net also feeds logic inside, such as the last flop of a
+# scan chain, gets a buffer that drives the port alone.
+set block [ord::get_db_block]
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] < 2} continue
+  insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$term getName]] \
+    -buffer_name port_buffer -net_name port_buffer
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 set_wire_rc -clock -layer $clock_wire_layer

@@ -37,4 +37,8 @@ write_stage 6_finish
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_finish.spef
 read_spef $build/6_finish.spef
+if {[info exists macro_clock_pin]} {
+  source $flow_dir/macro_clocks.tcl
+  report_macro_clock_leads
+}
 report_stage 6_finish [dict create drc [llength $markers]]

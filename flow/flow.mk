@@ -83,7 +83,7 @@ $$($(1)_DIR)/5_route.inputs: $$($(1)_DIR)/4_cts.inputs FORCE
 	  $$(wildcard $(HOOKS_DIR)/route.tcl $(HOOKS_DIR)/routed.tcl))
 
 $$($(1)_DIR)/6_finish.inputs: $$($(1)_DIR)/5_route.inputs FORCE
-	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/6_finish.tcl \
+	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/6_finish.tcl flow/macro_clocks.tcl \
 	  $$(wildcard $(HOOKS_DIR)/finish.tcl))
 
 $$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/1_floorplan.inputs

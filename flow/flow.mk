@@ -48,9 +48,14 @@ NUM_CORES=$(NUM_CORES) HOOKS_DIR=$(HOOKS_DIR) WAY_VIEWS=$(WAY_VIEWS) \
 NETLIST=$($(1)_NETLIST) SDC_FILE=$($(1)_SDC)
 endef
 
-# The top reads the placed partition's abstract and timing views.
-WAY_VIEWS        := $(BUILD)/sbl_way/abstract
-sbl_EXTRA_INPUTS := $(WAY_VIEWS)/sbl_way.lef $(WAY_VIEWS)/sbl_way.slow.lib $(WAY_VIEWS)/sbl_way.fast.lib
+# The top reads the routed partition's abstract and timing views. Their
+# content goes into the top's input hash, but the top's rules never build
+# them, so a top run cannot rerun the partition's stages (make sbl_way-views
+# writes them).
+PLACED_VIEWS     := $(BUILD)/sbl_way/abstract
+WAY_VIEWS        := $(BUILD)/sbl_way/views
+sbl_EXTRA_INPUTS := $(WAY_VIEWS)/sbl_way.lef $(WAY_VIEWS)/sbl_way_slow.lib $(WAY_VIEWS)/sbl_way_typical.lib \
+                    $(WAY_VIEWS)/sbl_way_fast.lib
 
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl flow/report.tcl flow/flow.mk
 
@@ -60,7 +65,7 @@ $(1)_NETLIST ?= $(BUILD)/$(1)/synth/$(1).v
 $(1)_SDC     ?= $(BUILD)/$(1)/synth/$(1).sdc
 $(1)_LAYOUT_SDC := $(BUILD)/$(1)/layout_sdc/$(1).sdc
 
-$$($(1)_DIR)/1_floorplan.inputs: $$($(1)_NETLIST) $$($(1)_EXTRA_INPUTS) FORCE
+$$($(1)_DIR)/1_floorplan.inputs: $$($(1)_NETLIST) FORCE
 	$$(call hash_inputs,$$($(1)_NETLIST) $$($(1)_SDC) $(FLOW_COMMON) flow/$(1).cfg.tcl \
 	  flow/1_floorplan.tcl flow/$(1).floorplan.tcl flow/$(1).pins.tcl flow/$(1).pdn.tcl flow/scan_swap.tcl \
 	  $$(wildcard $(HOOKS_DIR)/setup.tcl $(HOOKS_DIR)/floorplan.tcl) $$($(1)_EXTRA_INPUTS),\
@@ -196,31 +201,30 @@ $(eval $(call final_rules,sbl_way))
 # ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
-# The top's floorplan and placement read the placed partition's views, so
-# that they can start before the partition is routed. Their constraints lose
-# their set_driving_cell lines.
-$(WAY_VIEWS)/sbl_way.inputs: $(sbl_way_DIR)/2_place.inputs FORCE
+# Views of the placed partition, from which the top can start before the
+# partition is routed. Their constraints lose their set_driving_cell lines.
+$(PLACED_VIEWS)/sbl_way.inputs: $(sbl_way_DIR)/2_place.inputs FORCE
 	$(call hash_inputs,$< flow/abstract.tcl $(FLOW_COMMON) flow/sbl_way.cfg.tcl)
 
-$(WAY_VIEWS)/sbl_way.slow.lib: $(WAY_VIEWS)/sbl_way.inputs $(sbl_way_DIR)/2_place.odb
+$(PLACED_VIEWS)/sbl_way.slow.lib: $(PLACED_VIEWS)/sbl_way.inputs $(sbl_way_DIR)/2_place.odb
 	$(call write_view,slow)
 
-$(WAY_VIEWS)/sbl_way.fast.lib: $(WAY_VIEWS)/sbl_way.inputs $(sbl_way_DIR)/2_place.odb
+$(PLACED_VIEWS)/sbl_way.fast.lib: $(PLACED_VIEWS)/sbl_way.inputs $(sbl_way_DIR)/2_place.odb
 	$(call write_view,fast)
 
-$(WAY_VIEWS)/sbl_way.lef: $(WAY_VIEWS)/sbl_way.slow.lib
+$(PLACED_VIEWS)/sbl_way.lef: $(PLACED_VIEWS)/sbl_way.slow.lib
 
 define write_view
-	@mkdir -p $(WAY_VIEWS) $(sbl_way_DIR)/logs
+	@mkdir -p $(PLACED_VIEWS) $(sbl_way_DIR)/logs
 	@for file in $(dir $(sbl_way_SDC))*.sdc $(dir $(sbl_way_SDC))*.tcl; do \
-	  sed '/set_driving_cell/d' $$file > $(WAY_VIEWS)/$$(basename $$file); done
+	  sed '/set_driving_cell/d' $$file > $(PLACED_VIEWS)/$$(basename $$file); done
 	@echo "view sbl_way $(1)"
-	@$(call stage_env,sbl_way) CORNERS=$(1) SDC_FILE=$(WAY_VIEWS)/$(notdir $(sbl_way_SDC)) \
+	@$(call stage_env,sbl_way) CORNERS=$(1) SDC_FILE=$(PLACED_VIEWS)/$(notdir $(sbl_way_SDC)) \
 	  $(PNR_RUN) flow/abstract.tcl > $(sbl_way_DIR)/logs/abstract.$(1).log 2>&1 \
 	  || { tail -n 30 $(sbl_way_DIR)/logs/abstract.$(1).log; rm -f $$@; exit 1; }
 endef
 
-sbl_way-placed-views: $(WAY_VIEWS)/sbl_way.lef $(WAY_VIEWS)/sbl_way.fast.lib
+sbl_way-placed-views: $(PLACED_VIEWS)/sbl_way.lef $(PLACED_VIEWS)/sbl_way.fast.lib
 .PHONY: sbl_way-placed-views
 
 # The routed partition's views, one corner a session, from its extracted

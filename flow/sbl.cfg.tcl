@@ -9,8 +9,9 @@ set cell_vts      {R L SL}
 set macro_masters {fakeram_256x64 fakeregfile_128x64}
 set block_masters {sbl_way}
 set block_lefs    [list $::env(WAY_VIEWS)/sbl_way.lef]
-set block_libs    [list slow [list $::env(WAY_VIEWS)/sbl_way.slow.lib] \
-                        fast [list $::env(WAY_VIEWS)/sbl_way.fast.lib]]
+set block_libs    [list slow    [list $::env(WAY_VIEWS)/sbl_way_slow.lib] \
+                        typical [list $::env(WAY_VIEWS)/sbl_way_typical.lib] \
+                        fast    [list $::env(WAY_VIEWS)/sbl_way_fast.lib]]
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # ----------------------------------------------------------------------------

@@ -63,7 +63,8 @@
       "+test=relocation",
       "+test=aging",
       "+test=blocks"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/sbl_model.py",

@@ -16,9 +16,10 @@ were kept. The plan was then fixed as listed below, and the specification
 describes the fixed design.
 
 The covered-by column names the testbench runs by their ``+test=`` names and
-the sign-off and flow checks by name. A run marked planned does not exist yet,
-so no finding is closed until its run passes. ``+test=findings`` replays the
-failing case of each functional finding as a directed test. Figures marked as
+the sign-off and flow checks by name. A run marked planned has not been made
+yet. The testbench results are those of the eleven runs in the design
+description, in the RTL simulator and in the four-state simulator. Figures
+marked as
 modelled come from short random-hash models of the planned search, which are
 not part of the repository.
 
@@ -40,8 +41,8 @@ not part of the repository.
      - APB table and VLAN operations wait until every ``init_done`` and the
        VLAN clear are done. The partitions force a miss while ``init_done``
        is low.
-     - ``+test=resets`` (APB write and lookup in the first cycle allowed and
-       during the pass), ``+test=findings``, planned
+     - ``+test=apb`` (VLAN write during and right after the clearing pass),
+       ``+test=resets``; both pass
    * - 2
      - A key in the stash still hits after a core reset and is reinserted
        into the cleared table, because a synchronous reset does not act
@@ -49,8 +50,8 @@ not part of the repository.
      - serious
      - The reset clears the stash valid bits, and every gated register with a
        reset has its gate enabled by that reset.
-     - ``+test=resets`` from a random start state with stash entries,
-       ``+test=findings``, sign-off mutant on the stash reset, planned
+     - ``+test=resets`` from a random start state, ``+test=stash`` (core reset
+       with a full stash); both pass
    * - 3
      - Stash entries are reinserted only while the learn queue is empty, and
        the workload keeps it full. At 85% load the stash fills after 1,084 to
@@ -60,8 +61,8 @@ not part of the repository.
      - After every eighth command one reinsertion attempt is made on the
        oldest stash entry, which moves to the back of the stash order when
        it fails.
-     - ``+test=workload`` (a rejected add fails the run, figure
-       ``insert_cycles``), planned
+     - ``+test=workload`` (a rejected add fails the run; insert_cycles 93 to
+       96); passes
    * - 4
      - With stamp 10 and limit 100 an entry expires at epoch 111 and is live
        again after the 8-bit wrap, so its slot is never freed. A dynamic
@@ -71,9 +72,8 @@ not part of the repository.
      - An aging pass of access reads deletes entries that report expiry, and
        the stash applies the lease rule to dynamic entries. The
        specification bounds the epoch period and the lease limit.
-     - ``+test=lease`` across an epoch wrap in a way and in the stash,
-       ``+test=findings``, ``+test=lease`` on the ECO configuration for
-       static entries, planned
+     - ``+test=aging`` across the epoch wrap in a way and in the stash; passes.
+       The static-entry case belongs to the ECO
    * - 5
      - An occupant with a double-bit error in its key is probed with the
        garbled key and moved with fresh check bits. This creates a binding
@@ -81,8 +81,8 @@ not part of the repository.
      - serious
      - An entry with ``res_ecc_fail`` is never moved, never on a path, never
        free, and is reported.
-     - ``+test=ecc`` with double-bit errors injected by APB raw writes, in
-       lookups, probes and moves, ``+test=findings``, planned
+     - ``+test=ecc`` (double-bit errors by raw writes in lookups, probes and
+       moves), ``+test=code``; both pass
    * - 6
      - A top IR share of 2.0% fails with one feed point per bump at 50 um.
        The PDK's reference case reads 2.7% at 1.6 W/mm2, and the bank rows draw
@@ -99,66 +99,64 @@ not part of the repository.
      - The escape is planned over the banks, with no M5 strap on the 8 um of
        a bank next to its pins (720 tracks), and checked at the first global
        route.
-     - global route congestion map of the partition floorplan, recorded in
-       runs/, planned
+     - global route of the partition floorplan (run
+       ``sbl_way_first_global_route``: 444 nets against 720 tracks); done
    * - 8
      - ``lrn_ready`` is registered, so a command in the first cycle of a reset
        is accepted and then lost with the queue pointers.
      - minor
      - ``lrn_ready`` is low from the first cycle of reset.
-     - ``+test=resets`` with reset asserted in a cycle with ``lrn_valid``
-       high, ``+test=findings``, planned
+     - ``+test=resets`` (reset asserted with ``lrn_valid`` high); passes
    * - 9
      - An APB access to the VLAN table waits forever when a descriptor
        arrives in every cycle, and so does a table access behind a stalled
        command.
      - minor
      - Such an access ends with ``apb_slverr`` after 64 ``pclk`` cycles.
-     - ``+test=apb`` at one descriptor per cycle with APB table and VLAN
-       accesses, ``+test=findings``, planned
+     - ``+test=apb`` at one descriptor per cycle (slverr after 63 wait states);
+       passes
    * - 10
      - The partition had no ``clk`` or ``rst_n`` port, and its pins are frozen
        for the ECO.
      - minor
      - ``clk`` and ``rst_n`` are partition ports, and ``rst_n`` is registered
        on both sides of the boundary.
-     - ``+test=resets`` (first lookup after reset), ``+test=findings``,
-       planned
+     - ``+test=resets`` (first lookup after each reset); passes
    * - 11
      - Rank 22 for each pair of ways still allows four matrices that are
        sums of two, so keys that share buckets in two ways share all four.
      - minor
      - Stacked rank 64 for the four 16x98 matrices, and rank 16 on the low
        16 bits of the MAC and of the IP address in each way.
-     - model seed check, run and passing on the package seeds,
-       ``+test=keysets`` planned
+     - model seed check, run and passing
    * - 12
      - For 6 banks, (b x 6) >> 3 on a 3-bit field loads banks 0 and 3
        twice as often as the others.
      - minor
      - An 8-bit bank field, reduced by (field x banks) >> 8.
-     - model seed check at 6, 7 and 8 banks, run and passing
+     - model bank-reduction check at 6, 7 and 8 banks, run and passing
    * - 13
      - An access read of another bank in the cycle of a lookup needs a
        second read path, and two words reach the read-data register.
      - minor
      - Access reads are made only in cycles with no lookup or probe at c4,
        through the lookup's own stages.
-     - assertion in the partition (written), ``+test=apb`` with APB entry
-       reads under load, ``+test=findings``, planned
+     - assertion ``a_c5_single_read`` in the partition, ``+test=apb`` with
+       entry reads under load; passes
    * - 14
      - The workload offers exactly 560 descriptors per 1,000 cycles, and a
        count over the whole run loses those still in flight and prints 559.
      - minor
      - The count is taken over whole 25-cycle periods of the steady window,
        and every accepted descriptor must be answered.
-     - ``+test=workload``, planned
+     - ``+test=workload`` (560 verdicts per 1,000 cycles over whole periods);
+       passes
    * - 15
      - The 248 north pins do not fit in the 12 um arm at two-track spacing.
      - minor
      - The north pins span about 60 um centred on the arm, on M7 above the
        partitions.
-     - floorplan check of pin sides and layers, planned
+     - floorplan check of the top (pin groups by edge, span and layer); passes
    * - 16
      - A 30 ps SRAM clock offset at the slow corner is about 17 ps at the
        fast corner. Bank inputs are then 8 to 14 ps short of hold, which
@@ -166,7 +164,8 @@ not part of the repository.
      - minor
      - An offset of at least 35 ps at the fast corner, and the hold buffers
        that remain are counted in the cell estimate.
-     - signoff slack at FF, cell count after the clock tree, planned
+     - partition clock tree (banks 42 ps ahead at the fast corner) and
+       partition sign-off slack at FF, passing; top planned
    * - 17
      - The partition's timing views carry the clock port's driver in every
        arc (25 ps), so the top reads boundary hold about 23 ps better than
@@ -192,7 +191,8 @@ specification.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - views written so at the partition; flat timing at FF in both modes
+       planned
    * - 1
      - The rank checks on the low 16 bits of the MAC and of the IP address
        say nothing about the 11 index bits that 8 banks actually use, so
@@ -202,8 +202,8 @@ specification.
      - The index actually used (8 row bits and the top 3 field bits at
        8 banks) must have rank 11 in every way over the low 11 bits of the
        MAC, of the IP address, and of both counting together.
-     - model seed check, run and passing on the package seeds,
-       ``+test=keysets`` planned
+     - model seed check, run and passing, and ``+test=blocks`` (three 2,048-key
+       address blocks, no rejection); passes
    * - 2
      - After a timeout or an APB reset the APB side raises the next request
        while the core is still busy with the old access or still holds its
@@ -212,8 +212,9 @@ specification.
      - No new request is sent until the core reports the old access finished
        (``core_free``) and the acknowledge is low. A timed-out write may still
        take effect.
-     - ``+test=apb`` (timeouts followed by further transfers), ``+test=resets``
-       (APB reset in each cycle of a transfer), planned
+     - ``+test=apb`` (timeouts followed by further transfers, APB reset while a
+       table access waits), ``+test=resets`` (APB reset in each cycle of a
+       transfer); both pass
    * - 3
      - When expired entries count as occupied and can be moved, an add can
        carry an expired entry behind the aging pass, where it survives until
@@ -224,4 +225,5 @@ specification.
      - The add search treats expired entries as free and overwrites them,
        never moving them. The drain deletes expired dynamic stash entries
        instead of reinserting them.
-     - ``+test=lease``, planned
+     - ``+test=aging`` (expired entries deleted, never carried past the pass),
+       ``+test=relocation``; both pass

@@ -19,9 +19,8 @@ The covered-by column names the testbench runs by their ``+test=`` names and
 the sign-off and flow checks by name. A run marked planned has not been made
 yet. The testbench results are those of the eleven runs in the design
 description, in the RTL simulator and in the four-state simulator. Figures
-marked as
-modelled come from short random-hash models of the planned search, which are
-not part of the repository.
+marked as modelled come from short random-hash models of the planned search,
+which are not part of the repository.
 
 .. list-table::
    :header-rows: 1

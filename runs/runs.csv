@@ -17,3 +17,8 @@ outline_at_56_percent,sbl,placement,-16.5,-16.5,-6.4,,,3744.3
 outline_at_56_percent,sbl,global route,-3.7,-8.5,-5.9,60,,3744.3
 outline_at_56_percent_current_rtl,sbl,placement,-15.4,-15.4,-6.5,,,3687.1
 outline_at_56_percent_current_rtl,sbl,global route,-43.6,-310.9,-6.3,39,,3687.1
+sbl_way_routed,sbl_way,clock tree,41.7,0.0,7.8,,,1199.8
+sbl_way_routed,sbl_way,global route,45.0,0.0,6.1,0,,1264.6
+sbl_way_routed,sbl_way,detailed route,56.8,0.0,11.3,0,0,1264.6
+sbl_way_routed,sbl_way,finish,56.7,0.0,11.3,,0,1264.6
+sbl_way_routed,sbl_way,sign-off,81.3,0.0,11.1,,0,1264.6

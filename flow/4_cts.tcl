@@ -28,13 +28,24 @@ if {[info exists macro_clock_pin]} {
   source $flow_dir/macro_clocks.tcl
   detach_macro_clocks
 }
+if {$level eq "sbl"} {
+  source $flow_dir/sbl.clocks.tcl
+  detach_top_clock_pins
+}
 
-clock_tree_synthesis -max_skew $cts_max_skew
+clock_tree_synthesis -max_skew $cts_max_skew {*}[expr {[info exists cts_args] ? $cts_args : {}}]
 
 if {[info exists macro_clock_pin]} {
   build_macro_clocks
   delay_register_tree
   set_dont_touch [get_cells $macro_clock_cells]
+}
+if {$level eq "sbl"} {
+  build_clock_root
+  build_branch partition_clock [partition_clock_pins]
+  build_branch sram_clock [sram_clock_pins]
+  balance_top_clocks
+  set_dont_touch [get_cells $top_clock_cells]
 }
 
 # ----------------------------------------------------------------------------
@@ -66,6 +77,9 @@ check_timing_setup
 estimate_parasitics -placement
 if {[info exists macro_clock_pin]} {
   report_macro_clock_leads
+}
+if {$level eq "sbl"} {
+  report_top_clocks
 }
 report_clock_skew -digits 1
 report_stage 4_cts

@@ -41,4 +41,8 @@ if {[info exists macro_clock_pin]} {
   source $flow_dir/macro_clocks.tcl
   report_macro_clock_leads
 }
+if {$level eq "sbl"} {
+  source $flow_dir/sbl.clocks.tcl
+  report_top_clocks
+}
 report_stage 6_finish [dict create drc [llength $markers]]

@@ -81,7 +81,7 @@ $$($(1)_DIR)/3_grt.inputs: $$($(1)_DIR)/2_place.inputs FORCE
 
 $$($(1)_DIR)/4_cts.inputs: $$($(1)_DIR)/3_grt.inputs FORCE
 	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/4_cts.tcl flow/macro_clocks.tcl \
-	  $$(wildcard $(HOOKS_DIR)/cts.tcl))
+	  $$(wildcard flow/$(1).clocks.tcl) $$(wildcard $(HOOKS_DIR)/cts.tcl))
 
 $$($(1)_DIR)/5_route.inputs: $$($(1)_DIR)/4_cts.inputs FORCE
 	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/5_route.tcl \
@@ -89,7 +89,7 @@ $$($(1)_DIR)/5_route.inputs: $$($(1)_DIR)/4_cts.inputs FORCE
 
 $$($(1)_DIR)/6_finish.inputs: $$($(1)_DIR)/5_route.inputs FORCE
 	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/6_finish.tcl flow/macro_clocks.tcl \
-	  $$(wildcard $(HOOKS_DIR)/finish.tcl))
+	  $$(wildcard flow/$(1).clocks.tcl) $$(wildcard $(HOOKS_DIR)/finish.tcl))
 
 $$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/1_floorplan.inputs
 	$$(call run_stage,$(1),1_floorplan)

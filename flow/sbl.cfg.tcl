@@ -58,7 +58,8 @@ set pin_ver_layers   {M7}
 set pin_min_tracks   2
 set pin_bar_margin   2.000
 set north_span       60.000
-set scan_span        24.000
+set scan_span        10.000
+set scan_pin_layers  {M5 M7}
 set north_pins       {lrn_* lst_* apb_*}
 set clock_pins       {clk rst_n pclk presetn}
 set west_pins        {desc_*}
@@ -105,3 +106,60 @@ set scan_no_end      {*stage1*}
 # ----------------------------------------------------------------------------
 set place_density    0.60
 set spare_anchor     {}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_wire_layer M5
+set cts_max_skew     20.0
+
+# The tree is built from SLVT buffers. Its latency of about 400 ps in RVT at
+# the slow corner cost some 70 ps of derate on the paths between ports.
+set cts_args {-buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+                         BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+              -root_buf BUFx16f_ASAP7_75t_SL}
+
+set clock_name        clk
+set clock_port        clk
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set branch_buffer     BUFx12f_ASAP7_75t_SL
+set branch_buffer_gap 2.5
+set clock_delay_buffer BUFx6f_ASAP7_75t_SL
+set clock_delay_max   12
+set top_clock_rule    {width {M4:M5 0.120 M6:M7 0.160} spacing {M4:M7 0.048}}
+
+# Mean clock latency of the partition's registers from its clk pin, on the
+# extracted wires of its routed database and with its views' constraints.
+# The top drives the partition pins earlier by this much.
+set partition_clock_pin    clk
+set partition_latency      {slow 190.9 fast 112.8}
+set partition_offset_limit 30.0
+
+# The SRAMs ask for 50 ps of hold, and their inputs have setup to spare.
+set sram_clock_pins {clk rclk wclk}
+set sram_lead_min   40.0
+set sram_lead_max   55.0
+
+# ----------------------------------------------------------------------------
+# Timing repair after the tree
+# ----------------------------------------------------------------------------
+set port_buffer      BUFx4f_ASAP7_75t_R
+set setup_margin     5.0
+set hold_margin      8.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The horizontal layers fill up along the top edge of the bar, where the
+# partitions' pins come down on M5 and their wires turn along the bar. M7 is
+# nearly empty.
+set route_adjustment {M2 0.05 M3 0.20 M4 0.05 M5 0.20 M6 0.05 M7 0.00}
+set route_min_slack  -10.0
+set antenna_diode    ""
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+set fill_masters     {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+                      DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_*
+                      FILLERxp5_ASAP7_75t_*}

@@ -13,6 +13,38 @@ proc port_names {patterns {except {}}} {
   return $names
 }
 
+# A pin on a strap's column can't leave the edge, since the partitions below
+# leave the top no other layer to jog on. Such a pin moves on by whole tracks
+# until it is two tracks clear of the layer's straps.
+proc clear_of_straps {x layer pitch} {
+  set name ::strap_[string tolower $layer]
+  if {![info exists $name]} {
+    return $x
+  }
+  set strap [set $name]
+  set width  [dict get $strap width]
+  set step   [expr {$width + [dict get $strap spacing]}]
+  set period [dict get $strap pitch]
+  set first  [expr {$::core_margin + [dict get $strap offset]}]
+  set reach  [expr {$width / 2 + 2 * $pitch}]
+  while 1 {
+    set phase [expr {fmod($x - $first, $period)}]
+    if {$phase < 0} {
+      set phase [expr {$phase + $period}]
+    }
+    set near 0
+    foreach centre [list 0.0 $step $period [expr {$period + $step}] [expr {-$period + $step}]] {
+      if {abs($phase - $centre) < $reach} {
+        set near 1
+      }
+    }
+    if {!$near} {
+      return $x
+    }
+    set x [expr {$x + $pitch}]
+  }
+}
+
 # Pins in a row on one layer across the north or south edge, centred on x,
 # on the layer's tracks and at least pin_min_tracks apart.
 proc line_up {names edge layer centre span} {
@@ -30,6 +62,7 @@ proc line_up {names edge layer centre span} {
   set y [expr {$edge eq "top" ? $::die_height : 0.0}]
   set x $start
   foreach name $names {
+    set x [clear_of_straps $x $layer $pitch]
     place_pin -pin_name $name -layer $layer -location [list $x $y] \
       -pin_size [list $width [expr {4 * $width}]] -force_to_die_boundary
     set x [expr {$x + $spacing}]
@@ -51,7 +84,14 @@ set north  [port_names $north_pins $clocks]
 set half   [expr {[llength $north] / 2}]
 line_up [concat [lrange $north 0 [expr {$half - 1}]] $clocks [lrange $north $half end]] \
   top [lindex $pin_ver_layers end] $centre $north_span
-line_up [port_names $south_pins] bottom [lindex $pin_ver_layers end] $centre $scan_span
+
+# The scan pins stay inside the arm, half on M5 and half on M7. Those that
+# stood over a partition had no layer on which to turn into the arm.
+set south [port_names $south_pins]
+set half  [expr {[llength $south] / 2}]
+foreach layer $scan_pin_layers names [list [lrange $south 0 [expr {$half - 1}]] [lrange $south $half end]] {
+  line_up $names bottom $layer $centre $scan_span
+}
 
 # ----------------------------------------------------------------------------
 # West and east edges

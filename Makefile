@@ -3,13 +3,14 @@
 # ============================================================================
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 SIGNOFF ?= signoff
 PYTHON  ?= python3
 LEVELS  := sbl_way sbl
 CI_DIR  := $(BUILD)/ci
 
-.PHONY: ci function early floorplan-check model model-python model-murphi signoff
+.PHONY: ci function early floorplan-check model model-python model-murphi signoff signoff-sbl_way signoff-sbl
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -40,3 +41,15 @@ model-python:
 
 model-murphi:
 	MODEL_BUILD=$(CURDIR)/$(BUILD)/model/murphi model/murphi/run.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off (outside CI)
+# ----------------------------------------------------------------------------
+# The partition goes first: the top reads its routed views and GDS.
+signoff: signoff-sbl_way signoff-sbl own-checks
+
+signoff-sbl_way: sbl_way-gds sbl_way-views
+	$(SIGNOFF) run signoff/sbl_way.toml -j 8
+
+signoff-sbl: signoff-sbl_way sbl-gds
+	$(SIGNOFF) run signoff/sbl.toml -j 8

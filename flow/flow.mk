@@ -23,6 +23,8 @@ layer_adjustment = $(shell sed -n 's/^set layer_adjustment *{\(.*\)}.*/\1/p' flo
 sbl_way_MAP_LEFS   = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 sbl_way_ADJUSTMENT = $(call layer_adjustment,sbl_way)
 sbl_way_MAP_SCALE  = 2
+sbl_way_PICTURE_STAGE = 3_grt
+sbl_PICTURE_STAGE  = 6_finish
 sbl_MAP_SCALE      = 1
 sbl_PICTURE_LEFS   = $(WAY_VIEWS)/sbl_way.lef
 sbl_MAP_LEFS       = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
@@ -119,9 +121,9 @@ $$($(1)_DIR)/6_finish.odb: $$($(1)_DIR)/6_finish.inputs $$($(1)_DIR)/5_route.odb
 
 # Pictures of the global route: the layout for the documents, and the
 # router's demand against track capacity for the run records.
-doc/layout_$(1).png: $$($(1)_DIR)/3_grt.odb scripts/picture.tcl
+doc/layout_$(1).png: $$($(1)_DIR)/$$($(1)_PICTURE_STAGE).odb scripts/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) WAY_VIEWS=$(WAY_VIEWS) PICTURE_LEVEL=$(1) PICTURE_LEFS="$$($(1)_PICTURE_LEFS)" \
-	PICTURE_DEF=$$($(1)_DIR)/3_grt.def PICTURE_PNG=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	PICTURE_DEF=$$($(1)_DIR)/$$($(1)_PICTURE_STAGE).def PICTURE_PNG=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/picture.tcl > $$($(1)_DIR)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $$($(1)_DIR)/logs/picture.log; exit 1; }
 
@@ -172,7 +174,9 @@ define final_rules
 $(1)_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $$(foreach vt,$$(call cfg_list,$(1),cell_vts),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$$(vt)_1x_220121a.lef) \
   $$(foreach master,$$(call cfg_list,$(1),macro_masters),$(PLATFORM_DIR)/lef/$$(master).lef)
-$(1)_GDS_CELLS := $$(foreach vt,$$(call cfg_list,$(1),cell_vts),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$$(vt)_220121a.gds)
+$(1)_GDS_LEFS  += $$($(1)_GDS_BLOCK_LEFS)
+$(1)_GDS_CELLS := $$(foreach vt,$$(call cfg_list,$(1),cell_vts),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$$(vt)_220121a.gds) \
+  $$($(1)_GDS_BLOCKS)
 
 $$($(1)_DIR)/final.def: $$($(1)_DIR)/6_finish.odb
 	cp $$($(1)_DIR)/6_finish.odb $$($(1)_DIR)/final.odb
@@ -184,7 +188,7 @@ $$($(1)_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.def $$($(1)_DIR)/klayout.lyt
 	@echo "gds $(1)"
-	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(1) -rd in_def=$$< \
+	@GDS_ALLOW_EMPTY='$$(or $$($(1)_GDS_ALLOW_EMPTY),$(GDS_ALLOW_EMPTY))' klayout -zz -rd design_name=$(1) -rd in_def=$$< \
 	  -rd in_files="$$($(1)_GDS_CELLS)" -rd seal_file="" -rd layer_map="" \
 	  -rd tech_file=$$($(1)_DIR)/klayout.lyt -rd out_file=$$($(1)_DIR)/merging.gds \
 	  -r $(FLOW_HOME)/util/def2stream.py > $$($(1)_DIR)/logs/gds.log 2>&1 \
@@ -196,7 +200,14 @@ $(1)-gds: $$($(1)_DIR)/final.gds
 .PHONY: $(1)-gds
 endef
 
+# The top takes in the routed partition's GDS, which its own rules never
+# build. The learn queue's register files have no layout either.
+sbl_GDS_BLOCK_LEFS  := $(WAY_VIEWS)/sbl_way.lef
+sbl_GDS_BLOCKS      := $(BUILD)/sbl_way/final.gds
+sbl_GDS_ALLOW_EMPTY := fake.*
+
 $(eval $(call final_rules,sbl_way))
+$(eval $(call final_rules,sbl))
 
 # ----------------------------------------------------------------------------
 # Partition views for the top

@@ -153,7 +153,7 @@ set hold_margin      8.0
 # The horizontal layers fill up along the top edge of the bar, where the
 # partitions' pins come down on M5 and their wires turn along the bar. M7 is
 # nearly empty.
-set route_adjustment {M2 0.05 M3 0.20 M4 0.05 M5 0.20 M6 0.05 M7 0.00}
+set route_adjustment {M2 0.00 M3 0.20 M4 0.00 M5 0.20 M6 0.00 M7 0.00}
 set route_min_slack  -10.0
 set antenna_diode    ""
 

@@ -102,7 +102,10 @@ proc build_clock_root {} {
 }
 
 # One buffer beside each pin, just outside the edge of its instance that the
-# pin lies on, fed from the root net
+# pin lies on, fed from the root net. The short net into the pin takes the
+# root's wide rule along from insert_buffer, and loses it again, since a wide
+# wire can't land on a pin among signal pins two tracks apart without
+# breaking spacing.
 proc outside_pin {iterm} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set box [[$iterm getInst] getBBox]
@@ -130,10 +133,8 @@ proc build_branch {name iterms} {
     set buffer [insert_buffer -buffer_cell $::branch_buffer -load_pins [get_pins [iterm_name $iterm]] \
       -location [outside_pin $iterm] -buffer_name ${name}_$k -net_name ${name}_$k]
     keep_clock_cell $buffer
+    [$iterm getNet] setNonDefaultRule NULL
     incr k
-  }
-  foreach net [get_nets ${name}_*] {
-    assign_ndr -ndr top_clock -net [get_full_name $net]
   }
 }
 
@@ -189,11 +190,13 @@ proc report_top_clocks {} {
 }
 
 # A delay buffer at the head of a branch, between the root net and the
-# branch's own loads
+# branch's own loads. Its net keeps the wide wire of the root, because the
+# first one drives the branch buffers at the far pins.
 proc delay_branch {name k loads} {
   set buffer [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [get_pins $loads] \
     -location $::clock_centre -buffer_name ${name}_$k -net_name ${name}_$k]
   keep_clock_cell $buffer
+  assign_ndr -ndr top_clock -net [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
   return [get_full_name $buffer]
 }
 

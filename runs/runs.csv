@@ -22,3 +22,8 @@ sbl_way_routed,sbl_way,global route,45.0,0.0,6.1,0,,1264.6
 sbl_way_routed,sbl_way,detailed route,56.8,0.0,11.3,0,0,1264.6
 sbl_way_routed,sbl_way,finish,56.7,0.0,11.3,,0,1264.6
 sbl_way_routed,sbl_way,sign-off,81.3,0.0,11.1,,0,1264.6
+sbl_to_gds,sbl,placement,-16.2,-16.2,-6.2,,,3749.6
+sbl_to_gds,sbl,global route,-17.7,-30.6,-6.3,8,,3749.6
+sbl_to_gds,sbl,clock tree,-64.9,-64.9,8.0,,,3928.5
+sbl_to_gds,sbl,detailed route,24.6,0.0,-0.3,0,0,4377.3
+sbl_to_gds,sbl,finish,24.6,0.0,-0.3,,0,4377.3

@@ -75,10 +75,28 @@ set_input_delay  {*}$apb_outside  -min   0.0 [get_ports presetn]
 set_input_delay  {*}$apb_outside  -max 300.0 [get_ports presetn]
 
 # scan
-set_input_delay  {*}$core_outside -min 0.0          [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$core_outside -max $scan_budget [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core_outside -min 0.0          [get_ports scan_out*]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
+# The last chain holds the pclk registers, so its two ports are timed on pclk.
+# Timed on clk, their shift budget would fall under the crossing bound below.
+set pclk_chain    63
+set clk_scan_in   [list scan_en]
+set clk_scan_out  [list]
+for {set chain 0} {$chain < $pclk_chain} {incr chain} {
+  lappend clk_scan_in  "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+set clk_scan_in   [get_ports $clk_scan_in]
+set clk_scan_out  [get_ports $clk_scan_out]
+set pclk_scan_in  [get_ports "scan_in\[$pclk_chain\]"]
+set pclk_scan_out [get_ports "scan_out\[$pclk_chain\]"]
+
+set_input_delay  {*}$core_outside -min 0.0          $clk_scan_in
+set_input_delay  {*}$core_outside -max $scan_budget $clk_scan_in
+set_output_delay {*}$core_outside -min 0.0          $clk_scan_out
+set_output_delay {*}$core_outside -max $scan_budget $clk_scan_out
+set_input_delay  {*}$apb_outside  -min 0.0          $pclk_scan_in
+set_input_delay  {*}$apb_outside  -max $scan_budget $pclk_scan_in
+set_output_delay {*}$apb_outside  -min 0.0          $pclk_scan_out
+set_output_delay {*}$apb_outside  -max $scan_budget $pclk_scan_out
 
 # ------------------------------------------------------------------------
 # Crossings between clk and pclk

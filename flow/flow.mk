@@ -57,7 +57,7 @@ endef
 PLACED_VIEWS     := $(BUILD)/sbl_way/abstract
 WAY_VIEWS        := $(BUILD)/sbl_way/views
 sbl_EXTRA_INPUTS := $(WAY_VIEWS)/sbl_way.lef $(WAY_VIEWS)/sbl_way_slow.lib $(WAY_VIEWS)/sbl_way_typical.lib \
-                    $(WAY_VIEWS)/sbl_way_fast.lib
+                    $(WAY_VIEWS)/sbl_way_fast.lib $(WAY_VIEWS)/sbl_way_slow.latency $(WAY_VIEWS)/sbl_way_fast.latency
 
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl flow/report.tcl flow/flow.mk
 
@@ -253,10 +253,13 @@ $(ROUTED_VIEWS)/sbl_way_$(1).lib: $(ROUTED_VIEWS)/sbl_way.inputs $(sbl_way_DIR)/
 	@echo "view sbl_way $(1)"
 	@$(call stage_env,sbl_way) CORNERS=$(1) SDC_FILE=$(ROUTED_VIEWS)/$(notdir $(sbl_way_LAYOUT_SDC)) \
 	  VIEWS_DIR=$(ROUTED_VIEWS) $(PNR_RUN) flow/views.tcl > $(sbl_way_DIR)/logs/views.$(1).log 2>&1 \
-	  || { tail -n 30 $(sbl_way_DIR)/logs/views.$(1).log; rm -f $$@; exit 1; }
+	  || { tail -n 30 $(sbl_way_DIR)/logs/views.$(1).log; rm -f $$@ $(ROUTED_VIEWS)/sbl_way_$(1).latency; exit 1; }
 endef
 
 $(foreach corner,slow typical fast,$(eval $(call routed_view_rule,$(corner))))
+
+$(ROUTED_VIEWS)/sbl_way_%.latency: $(ROUTED_VIEWS)/sbl_way_%.lib
+	@test -s $@ || { echo "no partition latency in $@"; exit 1; }
 
 $(ROUTED_VIEWS)/sbl_way.lef: $(ROUTED_VIEWS)/sbl_way_slow.lib
 

@@ -129,10 +129,16 @@ set clock_delay_max   12
 set top_clock_rule    {width {M4:M5 0.120 M6:M7 0.160} spacing {M4:M7 0.048}}
 
 # Mean clock latency of the partition's registers from its clk pin, on the
-# extracted wires of its routed database and with its views' constraints.
-# The top drives the partition pins earlier by this much.
+# extracted wires of its routed database and with its views' constraints,
+# as the views' sessions measure it. The top drives the partition pins
+# earlier by this much.
 set partition_clock_pin    clk
-set partition_latency      {slow 190.9 fast 112.8}
+set partition_latency      {}
+foreach corner {slow fast} {
+  set handle [open $::env(WAY_VIEWS)/sbl_way_$corner.latency]
+  dict set partition_latency $corner [string trim [read $handle]]
+  close $handle
+}
 set partition_offset_limit 30.0
 
 # The SRAMs ask for 50 ps of hold, and their inputs have setup to spare.

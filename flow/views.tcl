@@ -14,6 +14,14 @@ read_spef $build/6_finish.spef
 
 write_timing_model -corner $corner -library_name ${level}_$corner -cell_name $level \
   $views/${level}_$corner.lib
+
+# Mean register latency from the clk pin, which the top's tree leads by
+set latency [mean_clock_arrival clk $corner]
+set handle [open $views/${level}_$corner.latency w]
+puts $handle [format %.1f $latency]
+close $handle
+puts "view $level $corner: mean register latency [format %.1f $latency] ps"
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }

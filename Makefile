@@ -4,13 +4,15 @@
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/flat.mk
 
 SIGNOFF ?= signoff
 PYTHON  ?= python3
 LEVELS  := sbl_way sbl
 CI_DIR  := $(BUILD)/ci
 
-.PHONY: ci function early floorplan-check model model-python model-murphi signoff signoff-sbl_way signoff-sbl
+.PHONY: ci function early floorplan-check model model-python model-murphi signoff signoff-sbl_way signoff-sbl \
+        bump-sources bump-sources-self-test
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -46,10 +48,18 @@ model-murphi:
 # Sign-off (outside CI)
 # ----------------------------------------------------------------------------
 # The partition goes first: the top reads its routed views and GDS.
-signoff: signoff-sbl_way signoff-sbl own-checks
+signoff: signoff-sbl_way signoff-sbl own-checks flat-timing
 
 signoff-sbl_way: sbl_way-gds sbl_way-views
 	$(SIGNOFF) run signoff/sbl_way.toml -j 8
 
+# The top's feed points in its configuration must match the routed straps.
 signoff-sbl: signoff-sbl_way sbl-gds
+	$(PYTHON) scripts/bump_sources.py --check --def $(BUILD)/sbl/final.def
 	$(SIGNOFF) run signoff/sbl.toml -j 8
+
+bump-sources: sbl-gds
+	$(PYTHON) scripts/bump_sources.py --def $(BUILD)/sbl/final.def
+
+bump-sources-self-test:
+	$(PYTHON) scripts/bump_sources.py --self-test --def $(BUILD)/sbl/final.def

@@ -15,6 +15,7 @@ PLATFORM = os.environ.get("PLATFORM_DIR",
                           os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
 TECH_LEF = os.path.join(PLATFORM, "lef/asap7_tech_1x_201209.lef")
 CELL_LEFS = [os.path.join(PLATFORM, f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+REPEATER = re.compile(r"(BUF|INV|HB|CKBUF|CKINV)")
 PIN_EDGE_OF = {"west": {"R0": "west", "MX": "west", "FS": "west", "MY": "east", "R180": "east", "FN": "east",
                         "N": "west", "S": "east"}}
 
@@ -70,6 +71,10 @@ def read_settings(path):
         line = line.strip()
         if not line or line.startswith("#"):
             continue
+        # A loop computes its settings from files at run time. None of them is
+        # a target here, and a check that needs one fails on its absence.
+        if re.match(r"(foreach|for|while|if)\s", line):
+            continue
         match = re.match(r"set\s+(\w+)\s+(.*)$", line)
         if not match:
             raise CheckError(f"{path}:{number}: not a plain setting: {line}")
@@ -100,7 +105,9 @@ def read_lef(paths):
                     pitches[layer] = float(words[1])
                 elif words[0] == "MACRO":
                     macro = words[1]
-                    macros[macro] = {"size": None, "pins": []}
+                    macros[macro] = {"size": None, "pins": [], "class": ""}
+                elif macro and pin is None and words[0] == "CLASS":
+                    macros[macro]["class"] = " ".join(w for w in words[1:] if w != ";")
                 elif macro and words[0] == "SIZE":
                     macros[macro]["size"] = (float(words[1]), float(words[3]))
                 elif macro and words[0] == "PIN":
@@ -254,18 +261,27 @@ def core_box(design, settings):
     return (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
 
 
-def check_utilization(report, design, settings, targets, sizes):
+def check_utilization(report, design, settings, targets, lefs):
     core = core_box(design, settings)
-    used = 0.0
+    areas = {"cells": 0.0, "taps": 0.0, "macros": 0.0, "fill": 0.0}
     for component in design["components"].values():
-        if component["master"] not in sizes:
+        macro = lefs.get(component["master"])
+        if macro is None or not macro["size"]:
             raise CheckError(f"no LEF size for {component['master']}")
-        width, height = sizes[component["master"]]
-        used += width * height
+        kind = ("macros" if macro["class"].startswith("BLOCK") else "fill" if macro["class"] == "CORE SPACER"
+                else "taps" if macro["class"] == "CORE WELLTAP" else "cells")
+        areas[kind] += macro["size"][0] * macro["size"][1]
     area = (core[2] - core[0]) * (core[3] - core[1])
-    share = 100 * used / area
+
+    # Fill and decap cells are left out, so that a routed layout is judged on
+    # the same placed cells, taps and banks as the floorplan. After routing the
+    # cells include the clock tree and the repair buffers.
+    share = 100 * (areas["cells"] + areas["taps"] + areas["macros"]) / area
+    bare = 100 * (areas["cells"] + areas["macros"]) / area
     want, tol = targets["utilization_pct"], targets["utilization_tol_pct"]
-    report.add("utilization", abs(share - want) <= tol, f"{share:.1f}% of the core, target {want}% +- {tol}")
+    report.add("utilization", abs(share - want) <= tol,
+               f"cells, taps and macros {share:.1f}% of the core, target {want}% +- {tol} "
+               f"(cells and macros alone {bare:.1f}%, fill and decap left out)")
 
 
 def banks_of(design, targets):
@@ -439,7 +455,7 @@ def check_chains(report, design, settings, targets):
                 if comp in flops and pin == "SI":
                     return comp, current
                 master = components.get(comp, {}).get("master", "")
-                if re.match(r"(BUF|INV|HB)", master) and (comp, "Y") in drivers:
+                if REPEATER.match(master) and (comp, "Y") in drivers:
                     frontier.append(drivers[(comp, "Y")])
         return None, None
 
@@ -451,10 +467,12 @@ def check_chains(report, design, settings, targets):
         if port not in port_net:
             problems.append(f"no port {port}")
             continue
-        net, length, last, seen = port_net[port], 0, None, set()
+        net, length, last = port_net[port], 0, None
         end = None
         while True:
-            flop, _ = next_flop(net, seen)
+            # Each link gets a search of its own: a QN net can also feed logic,
+            # and repair inverters on it reach nets that later links need.
+            flop, _ = next_flop(net, set())
             if flop is None:
                 break
             if flop in chained:
@@ -495,7 +513,7 @@ def end_through_buffers(net, loads, components, drivers, out_port):
             continue
         seen.add(current)
         for comp, pin in loads.get(current, []):
-            if re.match(r"(BUF|INV|HB)", components.get(comp, {}).get("master", "")):
+            if REPEATER.match(components.get(comp, {}).get("master", "")):
                 out = drivers.get((comp, "Y"))
                 if out:
                     frontier.append(out)
@@ -509,7 +527,7 @@ def check_partition(level, design, settings, limits, targets, lefs, pitches, pen
     sizes = {name: macro["size"] for name, macro in lefs.items() if macro["size"]}
     report = Report(level, pending)
     check_die(report, design, targets)
-    check_utilization(report, design, settings, targets, sizes)
+    check_utilization(report, design, settings, targets, lefs)
     edges, channels = check_banks(report, design, targets, lefs, sizes)
     check_keepouts(report, design, targets, edges, channels)
     check_logic_band(report, design, settings, targets, edges)
@@ -608,11 +626,41 @@ def check_supply_pins(report, design, targets):
                f"on {', '.join(layers) or 'no layer'}, target {targets['supply_pin_layer']}")
 
 
+def check_bar_macros(report, design, targets, lefs):
+    problems, faces = [], {}
+    for name, component in sorted(design["components"].items()):
+        master = component["master"]
+        if master not in (targets["vlan_master"], targets["queue_master"]):
+            continue
+        native = bank_pin_edge(lefs[master])
+        edge = PIN_EDGE_OF["west"].get(component["orient"])
+        if edge is None:
+            problems.append(f"{name} has orientation {component['orient']}")
+            continue
+        if native == "east":
+            edge = "west" if edge == "east" else "east"
+        faces.setdefault(master, []).append((component["x"], edge, name))
+    vlan = faces.get(targets["vlan_master"], [])
+    if len(vlan) != 1:
+        problems.append(f"{len(vlan)} instances of {targets['vlan_master']}")
+    elif vlan[0][1] != targets["vlan_pins_face"]:
+        problems.append(f"{vlan[0][2]} has its pins to the {vlan[0][1]}")
+    queue = sorted(faces.get(targets["queue_master"], []))
+    if len(queue) != 2:
+        problems.append(f"{len(queue)} instances of {targets['queue_master']}")
+    elif [edge for _, edge, _ in queue] != ["east", "west"]:
+        problems.append(f"the queue halves face {queue[0][1]} and {queue[1][1]}, not each other")
+    report.add("bar_macros", not problems,
+               "; ".join(problems) if problems else
+               f"VLAN table pins face {targets['vlan_pins_face']}, queue halves face each other")
+
+
 def check_top(level, design, settings, limits, targets, lefs, pitches, pending):
     sizes = {name: macro["size"] for name, macro in lefs.items() if macro["size"]}
     report = Report(level, pending)
     check_die(report, design, targets)
     bar = check_partitions(report, design, targets, sizes)
+    check_bar_macros(report, design, targets, lefs)
     check_pin_groups(report, design, targets, pitches, bar)
     check_supply_pins(report, design, targets)
     check_layers(report, design, settings, limits, targets)
@@ -652,11 +700,38 @@ def read_pending():
 # ----------------------------------------------------------------------------
 # Each case spoils one thing in a copy of the design or settings and must
 # make exactly its own check fail.
+def run_cases(level, loaded, cases):
+    design, settings, limits, targets, lefs, pitches = loaded
+    failures = 0
+    for expected, spoil in cases:
+        copies = [copy.deepcopy(item) for item in (design, settings, targets, limits)]
+        spoil(*copies)
+        report = CHECKS[level](level, copies[0], copies[1], copies[3], copies[2], lefs, pitches, set())
+        failed = {row[0] for row in report.failed()}
+        if expected in failed:
+            print(f"self-test {spoil.__name__:16s} fails {expected}, as it must")
+        else:
+            print(f"self-test {spoil.__name__:16s} did not fail {expected} (failed: {sorted(failed) or 'none'})")
+            failures += 1
+    return failures
+
+
+def break_chain_of(design, settings):
+    flop = next(n for n, c in sorted(design["components"].items()) if c["master"].startswith(settings["scan_flop"]))
+
+    def break_chain(d, s, t, l):
+        for net, terms in d["nets"].items():
+            if (flop, "SI") in terms:
+                terms.remove((flop, "SI"))
+    return break_chain
+
+
 def self_test(level, loaded, pending):
+    if level == "sbl":
+        return self_test_top(level, loaded)
     design, settings, limits, targets, lefs, pitches = loaded
     banks = sorted(banks_of(design, targets))
     signal_pins = sorted(n for n, p in design["pins"].items() if p["use"] == "SIGNAL")
-    flop = next(n for n, c in sorted(design["components"].items()) if c["master"].startswith(settings["scan_flop"]))
 
     def move_pin(d, s, t, l):
         pin = d["pins"][signal_pins[0]]
@@ -670,11 +745,6 @@ def self_test(level, loaded, pending):
         bank = d["components"][banks[1]]
         d["stripes"].append(("VDD", "M5", 0.12, bank["x"] + 1.0, bank["y"], bank["x"] + 1.0, bank["y"] + 80))
 
-    def break_chain(d, s, t, l):
-        for net, terms in d["nets"].items():
-            if (flop, "SI") in terms:
-                terms.remove((flop, "SI"))
-
     def short_chains(d, s, t, l):
         t["scan_max_length"] = 100
 
@@ -685,20 +755,40 @@ def self_test(level, loaded, pending):
         s["core_margin"] = "20.0"
 
     cases = [("pins", move_pin), ("bank_orientation", flip_bank), ("keepouts", strap_in_strip),
-             ("scan_chains", break_chain), ("scan_chains", short_chains), ("routing_layers", high_layer),
-             ("utilization", shrink_core)]
-    failures = 0
-    for expected, spoil in cases:
-        copies = [copy.deepcopy(item) for item in (design, settings, targets, limits)]
-        spoil(*copies)
-        report = check_partition(level, copies[0], copies[1], copies[3], copies[2], lefs, pitches, set())
-        failed = {row[0] for row in report.failed()}
-        if expected in failed:
-            print(f"self-test {spoil.__name__:16s} fails {expected}, as it must")
-        else:
-            print(f"self-test {spoil.__name__:16s} did not fail {expected} (failed: {sorted(failed) or 'none'})")
-            failures += 1
-    return failures
+             ("scan_chains", break_chain_of(design, settings)), ("scan_chains", short_chains),
+             ("routing_layers", high_layer), ("utilization", shrink_core)]
+    return run_cases(level, loaded, cases)
+
+
+def self_test_top(level, loaded):
+    design, settings, limits, targets, lefs, pitches = loaded
+    signal_pins = sorted(n for n, p in design["pins"].items() if p["use"] == "SIGNAL")
+    east = [n for n, (_, _, h) in sorted(targets["partitions"].items()) if h == "east"]
+    west = [n for n, (_, _, h) in sorted(targets["partitions"].items()) if h == "west"]
+
+    # The east partition moves 1 um further east, past the die edge, so that
+    # its arm widens to about 13 um.
+    def widen_arm(d, s, t, l):
+        d["components"][east[0]]["x"] += 1.0
+
+    def flip_partition(d, s, t, l):
+        way = d["components"][west[0]]
+        way["orient"] = {"N": "FN", "FN": "N", "FS": "S", "S": "FS"}.get(way["orient"], "FN")
+
+    def move_pin(d, s, t, l):
+        pin = d["pins"][signal_pins[0]]
+        pin["at"] = (d["die"][2] / d["dbu"] / 2, d["die"][3] / d["dbu"] - pin["layers"][0][1][3])
+
+    def high_layer(d, s, t, l):
+        s["signal_layers"] = "M2-M8"
+
+    def turn_vlan(d, s, t, l):
+        vlan = next(c for c in d["components"].values() if c["master"] == t["vlan_master"])
+        vlan["orient"] = {"N": "FN", "FN": "N"}.get(vlan["orient"], "N")
+
+    cases = [("arms", widen_arm), ("partitions", flip_partition), ("bar_macros", turn_vlan), ("pins", move_pin),
+             ("scan_chains", break_chain_of(design, settings)), ("routing_layers", high_layer)]
+    return run_cases(level, loaded, cases)
 
 
 def main():

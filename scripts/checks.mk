@@ -1,28 +1,84 @@
 # ============================================================================
-# checks.mk : scan shift and four-state reset checks
+# checks.mk : own checks of the routed layouts
 # ============================================================================
 BUILD  ?= build
 PYTHON ?= python3
 
 OWN_CHECK_DIR      ?= $(BUILD)/owncheck
-SCAN_SHIFT_NETLIST ?= $(BUILD)/sbl_way/6_finish.v
-SCAN_SHIFT_STITCH  ?= $(BUILD)/sbl_way/logs/2_place.log
+OWN_CHECK_THREADS  ?= 4
+ROUTED_WAY_DIR     ?= $(BUILD)/sbl_way
+ROUTED_TOP_DIR     ?= $(BUILD)/sbl
+ROUTED_WAY_LEF     ?= $(ROUTED_WAY_DIR)/views/sbl_way.lef
+SIGNOFF_REPORTS    ?= $(BUILD)/signoff
+SCAN_SHIFT_NETLIST ?= $(ROUTED_WAY_DIR)/6_finish.v
+SCAN_SHIFT_STITCH  ?= $(ROUTED_WAY_DIR)/logs/2_place.log
+TOP_NETLIST        ?= $(ROUTED_TOP_DIR)/6_finish.v
+TOP_STITCH         ?= $(ROUTED_TOP_DIR)/logs/2_place.log
+WAY_DEF            ?= $(ROUTED_WAY_DIR)/final.def
+TOP_DEF            ?= $(ROUTED_TOP_DIR)/final.def
+IR_REPORT_WAY      ?= $(SIGNOFF_REPORTS)/sbl_way/report.json
+IR_REPORT_TOP      ?= $(SIGNOFF_REPORTS)/sbl/report.json
+SLVT_LIMIT_PCT     ?= 32
+IR_LIMIT_PCT       ?= 3.0
 
-SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_SHIFT_NETLIST) \
-  --stitch-log $(SCAN_SHIFT_STITCH) --work $(OWN_CHECK_DIR)/scan_shift --threads 4
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --level sbl_way --netlist $(SCAN_SHIFT_NETLIST) \
+  --stitch-log $(SCAN_SHIFT_STITCH) --work $(OWN_CHECK_DIR)/scan_shift --threads $(OWN_CHECK_THREADS)
+SCAN_SHIFT_TOP = $(PYTHON) scripts/scan_shift.py --level sbl --netlist $(TOP_NETLIST) \
+  --stitch-log $(TOP_STITCH) --block-netlist $(SCAN_SHIFT_NETLIST) --block-stitch-log $(SCAN_SHIFT_STITCH) \
+  --work $(OWN_CHECK_DIR)/scan_shift_top --threads $(OWN_CHECK_THREADS)
+FLOORPLAN_WAY = $(PYTHON) scripts/check_floorplan.py --level sbl_way --def $(WAY_DEF)
+FLOORPLAN_TOP = $(PYTHON) scripts/check_floorplan.py --level sbl --def $(TOP_DEF) --lef $(ROUTED_WAY_LEF)
+SLVT_SHARE = $(PYTHON) scripts/slvt_share.py --way-netlist $(SCAN_SHIFT_NETLIST) --top-netlist $(TOP_NETLIST) \
+  --limit $(SLVT_LIMIT_PCT) --work $(OWN_CHECK_DIR)/slvt_share
+IR_SUM = $(PYTHON) scripts/ir_sum.py --report sbl_way $(IR_REPORT_WAY) --report sbl $(IR_REPORT_TOP) \
+  --limit $(IR_LIMIT_PCT) --work $(OWN_CHECK_DIR)/ir_sum
 
-.PHONY: scan-shift scan-shift-self-test reset-4state reset-4state-self-test own-checks
+.PHONY: scan-shift scan-shift-self-test scan-shift-top scan-shift-top-self-test \
+  floorplan-routed floorplan-routed-self-test slvt-share slvt-share-self-test ir-sum ir-sum-self-test \
+  reset-4state reset-4state-self-test own-checks own-checks-self-test
 
 # ----------------------------------------------------------------------------
-# Scan shift through the routed partition
+# Scan shift through every chain
 # ----------------------------------------------------------------------------
-# The netlist is not a prerequisite, so that a check never starts the layout.
-# A missing netlist or stitch report fails the check.
+# The netlists are not prerequisites, so that a check never starts the
+# layout. A missing netlist or stitch report fails the check.
 scan-shift:
 	$(SCAN_SHIFT)
 
 scan-shift-self-test:
 	$(SCAN_SHIFT) --self-test
+
+scan-shift-top:
+	$(SCAN_SHIFT_TOP)
+
+scan-shift-top-self-test:
+	$(SCAN_SHIFT_TOP) --self-test
+
+# ----------------------------------------------------------------------------
+# Floorplan of the routed layouts
+# ----------------------------------------------------------------------------
+floorplan-routed:
+	$(FLOORPLAN_WAY)
+	$(FLOORPLAN_TOP)
+
+floorplan-routed-self-test:
+	$(FLOORPLAN_WAY) --self-test
+	$(FLOORPLAN_TOP) --self-test
+
+# ----------------------------------------------------------------------------
+# SLVT share and summed IR drop
+# ----------------------------------------------------------------------------
+slvt-share:
+	$(SLVT_SHARE)
+
+slvt-share-self-test:
+	$(SLVT_SHARE) --self-test
+
+ir-sum:
+	$(IR_SUM)
+
+ir-sum-self-test:
+	$(IR_SUM) --self-test
 
 # ----------------------------------------------------------------------------
 # Control outputs after reset, four-state
@@ -33,4 +89,12 @@ reset-4state:
 reset-4state-self-test:
 	RESET_4STATE_WORK=$(abspath $(OWN_CHECK_DIR))/reset_4state scripts/reset_4state.sh --self-test
 
-own-checks: scan-shift reset-4state
+# ----------------------------------------------------------------------------
+# All own checks
+# ----------------------------------------------------------------------------
+# The quick checks go first. The two scan shift runs take about one and six
+# minutes on four threads.
+own-checks: floorplan-routed slvt-share ir-sum scan-shift scan-shift-top reset-4state
+
+own-checks-self-test: floorplan-routed-self-test slvt-share-self-test ir-sum-self-test scan-shift-self-test \
+  scan-shift-top-self-test reset-4state-self-test

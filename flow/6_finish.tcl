@@ -3,7 +3,7 @@
 # ============================================================================
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
-load_stage $build/5_route.odb
+load_stage $build/5_eco.odb
 run_hook finish
 
 # ----------------------------------------------------------------------------

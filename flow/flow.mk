@@ -89,7 +89,11 @@ $$($(1)_DIR)/5_route.inputs: $$($(1)_DIR)/4_cts.inputs FORCE
 	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/5_route.tcl \
 	  $$(wildcard $(HOOKS_DIR)/route.tcl $(HOOKS_DIR)/routed.tcl))
 
-$$($(1)_DIR)/6_finish.inputs: $$($(1)_DIR)/5_route.inputs FORCE
+$$($(1)_DIR)/5_eco.inputs: $$($(1)_DIR)/5_route.inputs FORCE
+	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/5_eco.tcl \
+	  $$(wildcard $(HOOKS_DIR)/eco.tcl))
+
+$$($(1)_DIR)/6_finish.inputs: $$($(1)_DIR)/5_eco.inputs FORCE
 	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/6_finish.tcl flow/macro_clocks.tcl \
 	  $$(wildcard flow/$(1).clocks.tcl) $$(wildcard $(HOOKS_DIR)/finish.tcl))
 
@@ -116,7 +120,10 @@ $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.inputs $$($(1)_DIR)/3_grt.odb $$($(1)
 $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.inputs $$($(1)_DIR)/4_cts.odb
 	$$(call run_stage,$(1),5_route,$$($(1)_LAYOUT_SDC))
 
-$$($(1)_DIR)/6_finish.odb: $$($(1)_DIR)/6_finish.inputs $$($(1)_DIR)/5_route.odb
+$$($(1)_DIR)/5_eco.odb: $$($(1)_DIR)/5_eco.inputs $$($(1)_DIR)/5_route.odb
+	$$(call run_stage,$(1),5_eco,$$($(1)_LAYOUT_SDC))
+
+$$($(1)_DIR)/6_finish.odb: $$($(1)_DIR)/6_finish.inputs $$($(1)_DIR)/5_eco.odb
 	$$(call run_stage,$(1),6_finish,$$($(1)_LAYOUT_SDC))
 
 # Pictures of the global route: the layout for the documents, and the
@@ -140,9 +147,10 @@ $(1)-place:     $$($(1)_DIR)/2_place.odb
 $(1)-grt:       $$($(1)_DIR)/3_grt.odb
 $(1)-cts:       $$($(1)_DIR)/4_cts.odb
 $(1)-route:     $$($(1)_DIR)/5_route.odb
+$(1)-eco:       $$($(1)_DIR)/5_eco.odb
 $(1)-finish:    $$($(1)_DIR)/6_finish.odb
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-grt $(1)-cts $(1)-route $(1)-finish $(1)-picture $(1)-congestion
+.PHONY: $(1)-floorplan $(1)-place $(1)-grt $(1)-cts $(1)-route $(1)-eco $(1)-finish $(1)-picture $(1)-congestion
 endef
 
 # The log is written beside the stage's outputs, and the stage's .odb is

@@ -75,10 +75,11 @@ set rail_width       0.018
 set rail_pitch       0.540
 set strap_m5         {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
 set strap_m6         {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
-set strap_m7         {width 0.544 spacing 0.544 pitch 21.600 offset 5.000}
-set strap_m8         {width 1.600 pitch 10.800}
-set strap_m9         {width 1.600 spacing 1.600 pitch 10.800 offset 2.000}
+set strap_m7         {width 0.544 spacing 0.544 pitch 21.600}
+set strap_m8         {width 1.600 pitch 5.400}
+set strap_m9         {width 1.600 spacing 1.100 pitch 5.400 offset 2.000}
 set macro_strap_m5   {width 0.120 spacing 0.072 pitch 2.160}
+set macro_strap_m7   {width 0.544 spacing 0.544 pitch 4.320}
 set cut_pitch_m6_m7  0.078
 set cut_pitch_m8_m9  0.114
 
@@ -152,6 +153,7 @@ set sram_lead_max   55.0
 set port_buffer      BUFx4f_ASAP7_75t_R
 set setup_margin     5.0
 set hold_margin      8.0
+set eco_hold_margin  8.0
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -23,13 +23,17 @@ strap core M6 $strap_m6 -offset [dict get $strap_m6 offset]
 
 # M7 straps cross the partitions' M6 supply pins and take the current up to
 # M8. A direct M6 to M8 via along a whole pin would leave a landing strip on
-# M7 that no signal could cross.
-strap core M7 $strap_m7 -offset [dict get $strap_m7 offset]
+# M7 that no signal could cross. A VDD strap stands on the centre line of
+# each column of partitions and its VSS strap beside it, because the static
+# drop analysis draws a partition's whole current from its pins at that line.
+lassign [m7_straps] first pitch count
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+add_pdn_stripe -grid core -layer M7 -width [dict get $strap_m7 width] -spacing [dict get $strap_m7 spacing] \
+  -pitch $pitch -offset [expr {$first - $core_x0}] -starts_with GROUND -number_of_straps $count
 
-# M8 runs over the partitions' M6 supply pins. A VDD strap covers one VDD pin
-# and the VSS strap the VSS pin of the next pitch, so that the two 1.6 um
-# straps do not touch. The partitions' pin rows follow their orientation, so
-# each row of partitions gets its own set of straps.
+# M8 runs over the partitions' M6 supply pins. The partitions' pin rows
+# follow their orientation, so each row of partitions gets its own set of
+# straps.
 set way_master [[lindex [instances_of $partition_master] 0] getMaster]
 set pin_rows {}
 foreach term [$way_master getMTerms] {
@@ -57,8 +61,11 @@ proc above {rows limit} {
   error "pdn: no supply pin row above $limit um"
 }
 
-# Of the two ways to start, the one whose pair of straps is narrower is taken,
-# because the pitch must hold two pairs.
+# A pitch that holds two pairs puts a VDD strap over every other VDD pin row
+# and the VSS strap over the next VSS pin row, starting the narrower way. A
+# pitch of one pin row puts a VDD strap over every VDD pin row and the VSS
+# strap midway between them.
+set pin_pitch [expr {[lindex $vdd_rows 1] - [lindex $vdd_rows 0]}]
 foreach {region y0 height corner} [list \
     south 0.0 $partition_height u_way2 \
     bar $bar_y0 $bar_height {} \
@@ -74,7 +81,11 @@ foreach {region y0 height corner} [list \
       }
     }
     set best {}
+    if {$m8_pitch < 2 * $pin_pitch} {
+      set best [list POWER [tcl::mathfunc::min {*}[dict get $rows POWER]] [expr {$m8_pitch / 2 - $m8_width}]]
+    }
     foreach {first other} {POWER GROUND GROUND POWER} {
+      if {[llength $best] && $m8_pitch < 2 * $pin_pitch} break
       set start [tcl::mathfunc::min {*}[dict get $rows $first]]
       set spacing [expr {[above [dict get $rows $other] [expr {$start + $m8_width + 1.0}]] - $start - $m8_width}]
       if {$best eq "" || $spacing < [lindex $best 2]} {
@@ -83,7 +94,7 @@ foreach {region y0 height corner} [list \
     }
   }
   lassign $best first start spacing
-  set count [expr {int(($height - $start - $m8_width) / $m8_pitch) + 1}]
+  set count [expr {int(($height - $start - 1.5 * $m8_width - $spacing) / $m8_pitch) + 1}]
   add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $spacing -pitch $m8_pitch \
     -offset [expr {$y0 + $start - $m8_width / 2}] -starts_with $first -number_of_straps $count
 }
@@ -111,4 +122,10 @@ foreach {grid orients} {macros_pins_west {R0 MX} macros_pins_east {MY R180}} {
   strap $grid M5 $macro_strap_m5 -offset [expr {[dict get $macro_strap_m5 pitch] / 4}]
   add_pdn_connect -grid $grid -layers {M4 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}
+
+  # The drop analysis draws a macro's current at its centre, and the core's
+  # M7 straps can stand 10 um away, too far along the thin M6 straps.
+  strap $grid M7 $macro_strap_m7 -offset [expr {[dict get $macro_strap_m7 pitch] / 4}]
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+  add_pdn_connect -grid $grid -layers {M7 M8}
 }

@@ -13,6 +13,44 @@ proc port_names {patterns {except {}}} {
   return $names
 }
 
+# M7 strap pairs across the die, which the power grid lays and the pins keep
+# clear of: the x of the first pair's VSS strap, the pitch and the number of
+# pairs. The pitch is the largest one up to the planned pitch that puts a VDD
+# strap on the centre line of both columns of partitions, with its VSS strap
+# to the west of it.
+proc m7_straps {} {
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  set width  [dict get $::strap_m7 width]
+  set pair   [expr {$width + [dict get $::strap_m7 spacing]}]
+  set centres {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::partition_master} {
+      set box [$inst getBBox]
+      lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+  set centres [lsort -real -unique $centres]
+  set west    [lindex $centres 0]
+  set span    [expr {[lindex $centres end] - $west}]
+  set pitch   [expr {$span / ceil($span / [dict get $::strap_m7 pitch])}]
+  set core    [[ord::get_db_block] getCoreArea]
+  set core_lo [expr {[$core xMin] / double($dbu)}]
+  set core_hi [expr {[$core xMax] / double($dbu)}]
+  set first   [expr {$west - floor(($west - $core_lo - $pair - $width / 2) / $pitch) * $pitch - $pair}]
+  set count   [expr {int(($core_hi - $width / 2 - $first - $pair) / $pitch) + 1}]
+  list $first $pitch $count
+}
+
+proc m7_strap_centres {} {
+  lassign [m7_straps] first pitch count
+  set pair [expr {[dict get $::strap_m7 width] + [dict get $::strap_m7 spacing]}]
+  set result {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend result [expr {$first + $k * $pitch}] [expr {$first + $k * $pitch + $pair}]
+  }
+  return $result
+}
+
 # A pin on a strap's column can't leave the edge, since the partitions below
 # leave the top no other layer to jog on. Such a pin moves on by whole tracks
 # until it is two tracks clear of the layer's straps.
@@ -25,8 +63,15 @@ proc clear_of_straps {x layer pitch} {
   set width  [dict get $strap width]
   set step   [expr {$width + [dict get $strap spacing]}]
   set period [dict get $strap pitch]
-  set first  [expr {$::core_margin + [dict get $strap offset]}]
   set reach  [expr {$width / 2 + 2 * $pitch}]
+  if {$layer eq "M7"} {
+    set centres [m7_strap_centres]
+    while {[lsearch -exact [lmap centre $centres {expr {abs($x - $centre) < $reach}}] 1] >= 0} {
+      set x [expr {$x + $pitch}]
+    }
+    return $x
+  }
+  set first  [expr {$::core_margin + [dict get $strap offset]}]
   while 1 {
     set phase [expr {fmod($x - $first, $period)}]
     if {$phase < 0} {

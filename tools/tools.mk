@@ -29,11 +29,17 @@ SYNTH_MACROS_sbl         = fakeram_256x64 fakeregfile_128x64
 SYNTH_BLACKBOXES_sbl     = sbl_way
 
 # Synthesis reruns when the content of its inputs or the tool's version
-# changes, not their dates. The stamp file holds the sums.
+# changes, not their dates. The stamp file holds the sums. Of the design
+# description only the fields that synthesis reads count, so that a change
+# to the testbench's entry does not synthesize the design again.
+PYTHON ?= python3
+export DESIGN_FIELDS = import json, sys; d = json.load(open(sys.argv[1])); \
+  print(json.dumps({k: d.get(k) for k in ("top", "files", "inc", "defines", "macros")}, sort_keys=True))
 define synth_rules
 $(BUILD)/$(1)/synth/inputs.sha256: FORCE
 	@mkdir -p $$(@D)
-	@{ $(SYNTH_RUN) --version; sha256sum $(DESIGNS)/$(1).json tools/synth.tcl tools/tools.mk \
+	@{ $(SYNTH_RUN) --version; $(PYTHON) -c "$$$$DESIGN_FIELDS" $(DESIGNS)/$(1).json; \
+	   sha256sum tools/synth.tcl tools/tools.mk \
 	     constraints/$(1).func.sdc constraints/$(1).tcl $$(call design_files,$(1)); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 

@@ -6,7 +6,6 @@ import argparse
 import os
 import random
 import re
-import shutil
 import subprocess
 import sys
 
@@ -37,8 +36,8 @@ CLOCK_GATE = re.compile(r"^ICG")
 OUTPUT_PINS = ("Y", "QN", "Q", "GCLK", "L", "H", "CON", "SN")
 STITCH_DOMAIN = re.compile(r"^scan: (\S+) clocks (\d+) flops in (\d+) chains")
 STITCH_CHAIN = re.compile(r"^scan: chain (\d+) holds (\d+) flops")
-BUILD_TIMEOUT_S = 1800
 RUN_TIMEOUT_S = 900
+SIMULATOR = "tools/sim/run_one.sh"
 
 
 class CheckError(Exception):
@@ -469,8 +468,8 @@ def prepare_models(directory, srams):
         if not os.path.exists(source):
             raise CheckError(f"no cell model {source}")
         text = open(source).read()
-        # The kit's clock gate is a UDP latch that Verilator gets wrong, so the
-        # project's own model takes its place.
+        # The project's own model of the clock gate takes the place of the
+        # kit's UDP latch, as in the project's other simulations.
         text = re.sub(r"\bmodule ICGx1_ASAP7_75t_R\b.*?\bendmodule\b", "", text, flags=re.S)
 
         # Flops behind different clock gates race at zero delay, so that one
@@ -503,8 +502,9 @@ def prepare_netlist(source, target):
 
 
 def simulate(level, netlists, top, chains, count, directory, threads):
-    if not shutil.which("verilator"):
-        raise CheckError("verilator is not on PATH")
+    runner = os.path.join(ROOT, SIMULATOR)
+    if not os.access(runner, os.X_OK):
+        raise CheckError(f"no simulator hook {runner}")
     os.makedirs(directory, exist_ok=True)
     setup = LEVELS[level]
     cycles = write_vectors(directory, chains, count)
@@ -517,25 +517,15 @@ def simulate(level, netlists, top, chains, count, directory, threads):
     for k, path in enumerate(netlists):
         sources.append(prepare_netlist(path, os.path.join(directory, f"netlist{k}.v")))
     sources.append(bench)
-    build = os.path.join(directory, "obj")
-    command = ["verilator", "--binary", "--timing", "-j", str(threads), "--timescale", "1ns/1ps",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
-               "-CFLAGS", "-O1", "--top-module", "scan_shift_tb", "--Mdir", build, "-o", "scan_shift_tb"] + sources
-    log = os.path.join(directory, "build.log")
-    with open(log, "w") as out:
-        try:
-            built = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=BUILD_TIMEOUT_S)
-        except subprocess.TimeoutExpired:
-            raise CheckError(f"build timed out after {BUILD_TIMEOUT_S} s, see {log}")
-    if built.returncode != 0:
-        raise CheckError(f"build failed, see {log}")
+    file_list = os.path.join(directory, "files.f")
+    with open(file_list, "w") as out:
+        out.writelines(os.path.abspath(path) + "\n" for path in sources)
     log = os.path.join(directory, "run.log")
-    with open(log, "w") as out:
-        try:
-            subprocess.run([os.path.join(build, "scan_shift_tb"), "+verilator+rand+reset+2", "+verilator+seed+7"],
-                           stdout=out, stderr=subprocess.STDOUT, timeout=RUN_TIMEOUT_S)
-        except subprocess.TimeoutExpired:
-            raise CheckError(f"simulation timed out after {RUN_TIMEOUT_S} s, see {log}")
+    try:
+        subprocess.run([runner, file_list, "scan_shift_tb", log], stdout=subprocess.DEVNULL,
+                       stderr=subprocess.STDOUT, timeout=RUN_TIMEOUT_S)
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"simulation timed out after {RUN_TIMEOUT_S} s, see {log}")
     return read_results(log, chains)
 
 

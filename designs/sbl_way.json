@@ -22,47 +22,26 @@
     "sync": true
   },
   "bench": {
-    "top": "sbl_tb",
+    "top": "sbl_way_tb",
     "files": [
-      "rtl/sbl_sram_2p.sv",
-      "rtl/sbl_sync.sv",
-      "rtl/sbl_reset.sv",
-      "rtl/sbl_ecc_enc.sv",
-      "rtl/sbl_stash.sv",
-      "rtl/sbl_lrn_queue.sv",
-      "rtl/sbl_learn_search.sv",
-      "rtl/sbl_learn.sv",
-      "rtl/sbl_keybuild.sv",
-      "rtl/sbl_vlan.sv",
-      "rtl/sbl_merge.sv",
-      "rtl/sbl_regs.sv",
-      "rtl/sbl_apb.sv",
-      "rtl/sbl.sv",
-      "tb/sbl_tb_pkg.sv",
-      "tb/sbl_tb_board.sv",
-      "tb/sbl_tb_stim.sv",
-      "tb/sbl_tb.sv"
+      "tb/sbl_way_tb_pkg.sv",
+      "tb/sbl_way_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "instance": "dut.u_way0",
+    "inc": [],
+    "data": [],
+    "seconds": 5,
     "plusargs": [
-      "+test=workload",
-      "+test=learn +seed=1",
-      "+test=learn +seed=2",
-      "+test=resets",
-      "+test=apb",
-      "+test=ecc",
-      "+test=code",
-      "+test=stash",
-      "+test=relocation",
-      "+test=aging",
-      "+test=blocks"
+      "+test=workload +seed=11",
+      "+test=lookup +seed=1",
+      "+test=lookup +seed=2",
+      "+test=hash +seed=3",
+      "+test=ecc +seed=4",
+      "+test=access +seed=5",
+      "+test=lease +seed=6",
+      "+test=resets +seed=7",
+      "+test=resets +seed=8",
+      "+test=mixed +seed=9",
+      "+test=mixed +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

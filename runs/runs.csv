@@ -27,3 +27,12 @@ sbl_to_gds,sbl,global route,-17.7,-30.6,-6.3,8,,3749.6
 sbl_to_gds,sbl,clock tree,-64.9,-64.9,8.0,,,3928.5
 sbl_to_gds,sbl,detailed route,24.6,0.0,-0.3,0,0,4377.3
 sbl_to_gds,sbl,finish,24.6,0.0,-0.3,,0,4377.3
+sbl_first_signoff,sbl,sign-off,34.2,0.0,3.2,,0,4396.7
+sbl_grid_eco,sbl,placement,-15.1,-15.1,-5.6,,,3744.3
+sbl_grid_eco,sbl,global route,0.5,0.0,-5.6,30,,3744.3
+sbl_grid_eco,sbl,clock tree,-65.2,-65.2,8.0,,,3972.9
+sbl_grid_eco,sbl,detailed route,14.2,0.0,1.3,0,0,4419.5
+sbl_grid_eco,sbl,eco,14.2,0.0,14.8,,0,4527.6
+sbl_grid_eco,sbl,finish,14.2,0.0,14.8,,0,4527.6
+sbl_way_own_testbench,sbl_way,sign-off,81.3,0.0,11.1,,0,1264.6
+sbl_grid_eco,sbl,sign-off,53.4,0.0,14.2,,0,4527.6

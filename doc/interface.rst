@@ -499,9 +499,12 @@ section 7. The ports behave as follows while a reset is held.
   ``rst_n`` low and are low from the second, until new verdicts and statuses
   are due after the reset.
 * An APB transfer ends as in the table of section 3.5.
-* In a partition, outputs are cleared from the second cycle after its
-  ``rst_n`` falls, and ``init_done`` rises 257 cycles after its ``rst_n``
-  rises.
+* In a partition, the one-bit outputs are cleared from the second cycle
+  after its ``rst_n`` falls, and ``init_done`` rises 257 cycles after its
+  ``rst_n`` rises. The data outputs (``res_bank``, ``res_row`` and
+  ``rd_data``) are not reset. They hold their last value until the next
+  result or read, and are only read while ``res_valid`` or ``rd_valid`` is
+  high.
 
 Where requests meet
 ===================

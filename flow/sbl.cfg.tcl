@@ -126,6 +126,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set branch_buffer     BUFx12f_ASAP7_75t_SL
 set branch_buffer_gap 2.5
 set clock_delay_buffer BUFx6f_ASAP7_75t_SL
+set clock_delay_sizes {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+                        BUFx24_ASAP7_75t_SL}
 set clock_delay_max   12
 set top_clock_rule    {width {M4:M5 0.120 M6:M7 0.160} spacing {M4:M7 0.048}}
 

@@ -192,8 +192,11 @@ proc report_top_clocks {} {
 # A delay buffer at the head of a branch, between the root net and the
 # branch's own loads. Its net keeps the wide wire of the root, because the
 # first one drives the branch buffers at the far pins.
-proc delay_branch {name k loads} {
-  set buffer [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [get_pins $loads] \
+proc delay_branch {name k loads {cell ""}} {
+  if {$cell eq ""} {
+    set cell $::clock_delay_buffer
+  }
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
     -location $::clock_centre -buffer_name ${name}_$k -net_name ${name}_$k]
   keep_clock_cell $buffer
   assign_ndr -ndr top_clock -net [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
@@ -264,14 +267,33 @@ proc balance_top_clocks {} {
     set sum [partition_offset_sum]
     if {($sum > 0) == $sign} continue
 
-    # past the balance: the last buffer goes again if it overshot by more
-    # than the offset it took away
-    if {abs($sum) > abs($before)} {
+    # Past the balance, the last buffer is tried in each size of the delay
+    # cells, and the size that leaves the smallest sum stays, or none if the
+    # sum before it was smaller. One buffer moves the slow corner by some
+    # 38 ps, and the sizes step it by a few ps.
+    set loads_before [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/Y]] \
+      -filter "direction == input"] {get_full_name $pin}]
+    set best_cell ""
+    set best_sum $before
+    foreach cell [concat $::clock_delay_buffer $::clock_delay_sizes] {
       set ::top_clock_cells [lrange $::top_clock_cells 0 end-1]
       remove_buffers [get_cells $buffer]
+      set buffer [delay_branch $branch $k $loads_before $cell]
       estimate_parasitics -placement
-      partition_offset_sum
+      set trial [partition_offset_sum]
+      if {abs($trial) < abs($best_sum)} {
+        set best_cell $cell
+        set best_sum $trial
+      }
     }
+    set ::top_clock_cells [lrange $::top_clock_cells 0 end-1]
+    remove_buffers [get_cells $buffer]
+    if {$best_cell ne ""} {
+      delay_branch $branch $k $loads_before $best_cell
+      puts "top clocks: last delay buffer $best_cell"
+    }
+    estimate_parasitics -placement
+    partition_offset_sum
     break
   }
 

@@ -36,3 +36,10 @@ sbl_grid_eco,sbl,eco,14.2,0.0,14.8,,0,4527.6
 sbl_grid_eco,sbl,finish,14.2,0.0,14.8,,0,4527.6
 sbl_way_own_testbench,sbl_way,sign-off,81.3,0.0,11.1,,0,1264.6
 sbl_grid_eco,sbl,sign-off,53.4,0.0,14.2,,0,4527.6
+sbl_clock_sizes,sbl,placement,-15.1,-15.1,-5.6,,,3744.3
+sbl_clock_sizes,sbl,global route,0.5,0.0,-5.6,30,,3744.3
+sbl_clock_sizes,sbl,clock tree,-65.3,-65.3,8.0,,,3968.5
+sbl_clock_sizes,sbl,detailed route,15.9,0.0,8.4,0,0,4426.0
+sbl_clock_sizes,sbl,eco,15.9,0.0,8.4,,0,4426.0
+sbl_clock_sizes,sbl,finish,15.9,0.0,8.4,,0,4426.0
+sbl_clock_sizes,sbl,sign-off,43.5,0.0,7.7,,0,4426.0

@@ -7,6 +7,7 @@ include scripts/checks.mk
 include scripts/flat.mk
 
 SIGNOFF ?= signoff
+RECORD  ?= --record
 PYTHON  ?= python3
 LEVELS  := sbl_way sbl
 CI_DIR  := $(BUILD)/ci
@@ -51,12 +52,12 @@ model-murphi:
 signoff: signoff-sbl_way signoff-sbl own-checks flat-timing
 
 signoff-sbl_way: sbl_way-gds sbl_way-views
-	$(SIGNOFF) run signoff/sbl_way.toml -j 8
+	$(SIGNOFF) run signoff/sbl_way.toml -j 8 $(RECORD)
 
 # The top's feed points in its configuration must match the routed straps.
 signoff-sbl: signoff-sbl_way sbl-gds
 	$(PYTHON) scripts/bump_sources.py --check --def $(BUILD)/sbl/final.def
-	$(SIGNOFF) run signoff/sbl.toml -j 8
+	$(SIGNOFF) run signoff/sbl.toml -j 8 $(RECORD)
 
 bump-sources: sbl-gds
 	$(PYTHON) scripts/bump_sources.py --def $(BUILD)/sbl/final.def

@@ -38,3 +38,24 @@ flat-timing:
 
 flat-timing-self-test:
 	$(FLAT_TIMING) --work $(FLAT_DIR)/self_test --self-test
+
+# ----------------------------------------------------------------------------
+# One partition path, flat and alone
+# ----------------------------------------------------------------------------
+FLAT_COMPARE_DIR      ?= $(FLAT_DIR)/path_compare
+FLAT_COMPARE_INSTANCE ?=
+FLAT_SIGNOFF_WAY_SPEF ?= $(BUILD)/signoff/sbl_way/parasitics/SS.spef
+
+.PHONY: flat-path-compare
+
+flat-path-compare:
+	mkdir -p $(FLAT_COMPARE_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow FLAT_CORNER=slow FLAT_THREADS=$(FLAT_THREADS) \
+	FLAT_PARTITIONS="u_way0 u_way1 u_way2 u_way3" FLAT_OUT=$(FLAT_COMPARE_DIR) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	FLAT_WAY_NETLIST=$(FLAT_WAY_NETLIST) FLAT_WAY_SPEF=$(FLAT_WAY_SPEF) \
+	FLAT_SDC=constraints/sbl.func.sdc COMPARE_WAY_SDC=constraints/sbl_way.func.sdc \
+	COMPARE_SIGNOFF_SPEF=$(FLAT_SIGNOFF_WAY_SPEF) COMPARE_INSTANCE=$(FLAT_COMPARE_INSTANCE) \
+	  $(PNR_RUN) scripts/flat_path_compare.tcl > $(FLAT_COMPARE_DIR)/session.log 2>&1 \
+	  || { tail -20 $(FLAT_COMPARE_DIR)/session.log; exit 1; }
+	@sed '/^Points/,$$d' $(FLAT_COMPARE_DIR)/compare.rpt

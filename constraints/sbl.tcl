@@ -66,13 +66,13 @@ set_output_delay {*}$apb_outside  -min    0.0 [get_ports {apb_rdata* apb_ready a
 set_output_delay {*}$apb_outside  -max 4000.0 [get_ports {apb_rdata* apb_ready apb_slverr}]
 
 # resets
-# rst_n passes one gate to lrn_ready, whose own budget is 420 ps. A budget of
-# 300 ps leaves that path about 190 ps across the north edge. presetn comes
-# from the same reset controller and takes the same budget on pclk.
-set_input_delay  {*}$core_outside -min   0.0 [get_ports rst_n]
-set_input_delay  {*}$core_outside -max 300.0 [get_ports rst_n]
-set_input_delay  {*}$apb_outside  -min   0.0 [get_ports presetn]
-set_input_delay  {*}$apb_outside  -max 300.0 [get_ports presetn]
+# rst_n passes one gate to lrn_ready, whose own budget is 420 ps, so its
+# budget of 300 ps leaves that port-to-port path about 190 ps. presetn reaches
+# only pclk registers and takes the APB inputs' budget.
+set_input_delay  {*}$core_outside -min    0.0 [get_ports rst_n]
+set_input_delay  {*}$core_outside -max  300.0 [get_ports rst_n]
+set_input_delay  {*}$apb_outside  -min    0.0 [get_ports presetn]
+set_input_delay  {*}$apb_outside  -max 4000.0 [get_ports presetn]
 
 # scan
 # The last chain holds the pclk registers, so its two ports are timed on pclk.

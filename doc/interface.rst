@@ -49,7 +49,7 @@ registers.
      - in
      - 1
      - ``clk``
-     -
+     - in 300 ps
      - core reset, active low, synchronous
    * - ``pclk``
      - in
@@ -61,7 +61,7 @@ registers.
      - in
      - 1
      - ``pclk``
-     -
+     - in 4.0 ns
      - APB reset, active low, synchronous
    * - ``desc_valid``
      - in

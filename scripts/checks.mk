@@ -20,6 +20,7 @@ IR_REPORT_WAY      ?= $(SIGNOFF_REPORTS)/sbl_way/report.json
 IR_REPORT_TOP      ?= $(SIGNOFF_REPORTS)/sbl/report.json
 SLVT_LIMIT_PCT     ?= 32
 IR_LIMIT_PCT       ?= 3.0
+RESET_4STATE_RTL   ?= rtl
 
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --level sbl_way --netlist $(SCAN_SHIFT_NETLIST) \
   --stitch-log $(SCAN_SHIFT_STITCH) --work $(OWN_CHECK_DIR)/scan_shift --threads $(OWN_CHECK_THREADS)
@@ -84,7 +85,7 @@ ir-sum-self-test:
 # Control outputs after reset, four-state
 # ----------------------------------------------------------------------------
 reset-4state:
-	RESET_4STATE_WORK=$(abspath $(OWN_CHECK_DIR))/reset_4state scripts/reset_4state.sh
+	RESET_4STATE_WORK=$(abspath $(OWN_CHECK_DIR))/reset_4state RESET_4STATE_RTL=$(RESET_4STATE_RTL) scripts/reset_4state.sh
 
 reset-4state-self-test:
 	RESET_4STATE_WORK=$(abspath $(OWN_CHECK_DIR))/reset_4state scripts/reset_4state.sh --self-test
@@ -98,3 +99,31 @@ own-checks: floorplan-routed slvt-share ir-sum scan-shift scan-shift-top reset-4
 
 own-checks-self-test: floorplan-routed-self-test slvt-share-self-test ir-sum-self-test scan-shift-self-test \
   scan-shift-top-self-test reset-4state-self-test
+
+# ----------------------------------------------------------------------------
+# The same checks on the ECO layouts
+# ----------------------------------------------------------------------------
+# The ECO changes wiring inside the partition only, so the chains, the
+# stitch report and the top's own database are the frozen ones.
+ECO_WAY_DIR ?= $(BUILD)/sbl_way_eco
+
+own-checks-eco: eco-top-frozen
+	$(MAKE) --no-print-directory own-checks ROUTED_WAY_DIR=$(ECO_WAY_DIR) OWN_CHECK_DIR=$(BUILD)/owncheck_eco \
+	  SCAN_SHIFT_STITCH=$(BUILD)/sbl_way/logs/2_place.log \
+	  IR_REPORT_WAY=$(SIGNOFF_REPORTS)/sbl_way_eco/report.json IR_REPORT_TOP=$(SIGNOFF_REPORTS)/sbl_eco/report.json \
+	  RESET_4STATE_RTL=$(BUILD)/eco/src/rtl
+
+# The sign-off's frozen check refuses a start that equals the final layout,
+# which the top's is, since the ECO leaves it alone. This check stands in:
+# the same database, and the same GDS outside the partition.
+ECO_TOP_FROZEN = $(PYTHON) scripts/eco_top_frozen.py --frozen-def $(BUILD)/sbl/final.def \
+  --eco-def $(BUILD)/sbl_eco/final.def --frozen-gds $(BUILD)/sbl/final.gds --eco-gds $(BUILD)/sbl_eco/final.gds \
+  --work $(BUILD)/owncheck_eco/eco_top_frozen
+
+eco-top-frozen:
+	$(ECO_TOP_FROZEN)
+
+eco-top-frozen-self-test:
+	$(ECO_TOP_FROZEN) --self-test
+
+.PHONY: own-checks-eco eco-top-frozen eco-top-frozen-self-test

@@ -39,6 +39,13 @@ flat-timing:
 flat-timing-self-test:
 	$(FLAT_TIMING) --work $(FLAT_DIR)/self_test --self-test
 
+# The ECO partition's netlist and parasitics in all four instances
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(BUILD)/flat_eco \
+	  FLAT_WAY_NETLIST=$(BUILD)/sbl_way_eco/6_finish.v FLAT_WAY_SPEF=$(BUILD)/sbl_way_eco/6_finish.spef
+
+.PHONY: flat-timing-eco
+
 # ----------------------------------------------------------------------------
 # One partition path, flat and alone
 # ----------------------------------------------------------------------------

@@ -65,7 +65,7 @@ run_case() {
 # ----------------------------------------------------------------------------
 # Main run
 # ----------------------------------------------------------------------------
-run_case minimum_reset rtl
+run_case minimum_reset "${RESET_4STATE_RTL:-rtl}"
 result=$?
 if [ "${1:-}" != "--self-test" ]; then
   [ $result -eq 0 ] && echo "RESET 4STATE PASS" || echo "RESET 4STATE FAIL"

@@ -5,14 +5,18 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include flow/eco.mk
+include scripts/eco.mk
+include flow/handoff.mk
 
 SIGNOFF ?= signoff
 RECORD  ?= --record
+RELEASE ?=
 PYTHON  ?= python3
 LEVELS  := sbl_way sbl
 CI_DIR  := $(BUILD)/ci
 
-.PHONY: ci function early floorplan-check model model-python model-murphi signoff signoff-sbl_way signoff-sbl \
+.PHONY: ci function signoff-frozen signoff-eco early floorplan-check model model-python model-murphi signoff signoff-sbl_way signoff-sbl \
         bump-sources bump-sources-self-test
 
 # ----------------------------------------------------------------------------
@@ -48,16 +52,22 @@ model-murphi:
 # ----------------------------------------------------------------------------
 # Sign-off (outside CI)
 # ----------------------------------------------------------------------------
-# The partition goes first: the top reads its routed views and GDS.
-signoff: signoff-sbl_way signoff-sbl own-checks flat-timing
+# The partition goes first: the top reads its routed views and GDS. The
+# frozen design is signed off before its ECO, which starts from the frozen
+# routed partition. RELEASE=--release applies the release bars to every run.
+signoff: signoff-frozen signoff-eco
+
+signoff-frozen: signoff-sbl_way signoff-sbl own-checks flat-timing
+
+signoff-eco: signoff-sbl_way_eco signoff-sbl_eco eq-sbl_way_eco own-checks-eco flat-timing-eco
 
 signoff-sbl_way: sbl_way-gds sbl_way-views
-	$(SIGNOFF) run signoff/sbl_way.toml -j 8 $(RECORD)
+	$(SIGNOFF) run signoff/sbl_way.toml -j 8 $(RECORD) $(RELEASE)
 
 # The top's feed points in its configuration must match the routed straps.
 signoff-sbl: signoff-sbl_way sbl-gds
 	$(PYTHON) scripts/bump_sources.py --check --def $(BUILD)/sbl/final.def
-	$(SIGNOFF) run signoff/sbl.toml -j 8 $(RECORD)
+	$(SIGNOFF) run signoff/sbl.toml -j 8 $(RECORD) $(RELEASE)
 
 bump-sources: sbl-gds
 	$(PYTHON) scripts/bump_sources.py --def $(BUILD)/sbl/final.def

@@ -539,7 +539,11 @@ exactly.
        it. Both are free for an expired key. For a descriptor presented within
        16 cycles before or after an epoch step, a key whose expiry changes at
        that step may give either outcome. In the frozen design this holds for
-       static keys as well.
+       static keys as well. While CTRL.aging_en is clear, an expired entry is
+       deleted only by a drain attempt, a command or an entry write, so it
+       gives EXPIRED until then. An aging step under way when the bit is
+       cleared ends within 256 cycles of that write's ``apb_ready``, and a
+       drain attempt begins within 256 cycles of the status that makes it due.
    * - placing the epoch steps
      - The first step follows the core's copy of an EPOCH_PERIOD write by
        P cycles, and later steps follow every P cycles. The core copies the

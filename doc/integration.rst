@@ -1,0 +1,647 @@
+=================================
+Burdock-SBL integration notes
+=================================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Burdock-SBL is the source-binding lookup engine of one ingress pipeline, in
+ASAP7 at 1.0625 GHz (941 ps). The chip places two engines. Each engine is the
+hardened block ``sbl``, which holds the top logic, three SRAMs and four copies
+of the hardened partition ``sbl_way`` with eight SRAM banks each. Its
+function, registers and resets are given in the Burdock-SBL specification and
+its ports in the Burdock-SBL interface specification.
+
+Both levels are signed off on their frozen layouts, the partition in run
+``sbl_way_own_testbench`` and the top in run ``sbl_clock_sizes``. The block is
+handed over with a metal-only ECO in the partition, after which static
+bindings ignore lease age. The ECO keeps the partition's outline and pins, and
+the top's own database is unchanged. Every figure below names the run that
+gave it. They describe the frozen layouts, and the figures of the ECO are
+collected in section 10.2.
+
+The main figures of the block are listed below.
+
+==================================  ==========================================  ==============================
+Figure                              Value                                       Source
+==================================  ==========================================  ==============================
+Outline                             364 x 306.66 um                             run ``outline_at_56_percent``
+Core clock ``clk``                  941 ps                                      specification
+APB clock ``pclk``                  10.0 ns, asynchronous to ``clk``            specification
+SRAM macros                         35                                          specification
+Signal pins                         533                                         run ``sbl_clock_sizes``
+Cells routed                        27,991 at the top, 8,648 in each partition  runs ``sbl_clock_sizes`` and
+                                                                                ``sbl_way_own_testbench``
+Sign-off setup, slow corner         +43.5 ps                                    run ``sbl_clock_sizes``
+Sign-off hold, fast corner          +7.7 ps                                     run ``sbl_clock_sizes``
+Power with the workload (estimate)  264.0 mW                                    run ``sbl_clock_sizes``
+==================================  ==========================================  ==============================
+
+Outline and pins
+================
+
+Outline and layers
+------------------
+
+The block is a rectangle of 364 x 306.66 um with its origin at the south-west
+corner. The four partitions sit at the corners around a central cross, whose
+48 um bar holds the top logic and whose arms are plain channels of 11.96 um
+(Burdock-SBL specification, section 11.1). Signals are routed on M2 to M7.
+Power runs on M1 and M2 rails and on straps from M5 to M9. The abstract
+blocks M1 to M9 over the whole outline, so the chip routes nothing across the
+block and reaches it only at its pins.
+
+Signal pins sit on M4 to M7, each on a track of its layer with the block in
+orientation R0, and they keep a spacing of at least two tracks. The pin map
+is taken from the abstract, which matches the routed layout in outline and
+in all pin shapes. Spans are measured along the edge from the origin, and
+each pin touches the edge of its side.
+
+North edge
+----------
+
+The learn port, the learn status, the APB port, both clocks and both resets
+enter on M7 at the north edge (y = 306.66 um), as listed below. The clocks and
+resets lie between ``lrn_data[121]`` and ``lrn_data[122]``, near the middle
+of the edge.
+
+=====================================  =====  =====  =====================
+Pins                                   Layer  Count  Span (um)
+=====================================  =====  =====  =====================
+``lrn_data[121:0]``                    M7     122    158.272 to 182.944
+``clk``                                M7     1      183.104 to 183.136
+``rst_n``                              M7     1      183.296 to 183.328
+``pclk``                               M7     1      183.488 to 183.520
+``presetn``                            M7     1      183.680 to 183.712
+``lrn_data[127:122]``                  M7     6      183.872 to 184.864
+``lrn_ready``, ``lrn_valid``           M7     2      185.024 to 185.248
+``lst_data[31:0]``, ``lst_valid``      M7     33     185.408 to 193.056
+``apb_addr[11:0]``, ``apb_enable``     M7     13     193.216 to 195.552
+``apb_rdata[31:0]``                    M7     32     195.712 to 201.696
+``apb_ready``, ``apb_sel``,            M7     3      201.856 to 202.272
+``apb_slverr``
+``apb_wdata[31:0]``, ``apb_write``     M7     33     202.432 to 208.608
+All north pins                         M7     248    158.272 to 208.608
+=====================================  =====  =====  =====================
+
+South edge
+----------
+
+The scan ports stand at the foot of the south arm (y = 0), on M5 and M7, as
+listed below. The two layers interleave over the same span.
+
+=====================================  ======  =====  =====================
+Pins                                   Layer   Count  Span (um)
+=====================================  ======  =====  =====================
+``scan_en``, ``scan_in[62:0]``         M5      64     177.456 to 187.512
+``scan_in[63]``, ``scan_out[63:0]``    M7      65     177.920 to 186.144
+All south pins                         M5, M7  129    177.456 to 187.512
+=====================================  ======  =====  =====================
+
+West and east edges
+-------------------
+
+Descriptors enter on the west edge (x = 0) and verdicts leave on the east
+edge (x = 364 um), within the bar, as listed below. Spans are given in y.
+The pins of each bus alternate between M4 and M6.
+
+=====================================  =====  =====  =====  =====================
+Pins                                   Edge   Layer  Count  Span (um)
+=====================================  =====  =====  =====  =====================
+``desc_data``, ``desc_valid``          west   M4     70     131.664 to 174.504
+``desc_data``                          west   M6     49     131.648 to 174.176
+``vrd_data``, ``vrd_valid``            east   M4     22     144.144 to 164.040
+``vrd_data``                           east   M6     15     144.064 to 163.936
+=====================================  =====  =====  =====  =====================
+
+Supplies
+========
+
+Supply pins
+-----------
+
+The supply pins are the top's M9 straps, which run over the whole height of
+the block. They are listed below.
+
+=====  =====  ======  ========  ========  =====================  =====================
+Net    Layer  Straps  Width     Pitch     First strap, x (um)    Extent in y (um)
+=====  =====  ======  ========  ========  =====================  =====================
+VDD    M9     67      1.6 um    5.4 um    4.98 to 6.58           1.071 to 305.379
+VSS    M9     67      1.6 um    5.4 um    2.28 to 3.88           1.071 to 305.379
+=====  =====  ======  ========  ========  =====================  =====================
+
+Each VSS strap stands 1.1 um west of its VDD strap. M8 runs across them at
+5.4 um, and the grid below is described in the Burdock-SBL specification,
+section 11.3.
+
+Feed
+----
+
+The top's grid is laid out to be fed by the chip's bump pads over its M9
+straps, not at the strap ends. It expects one VDD and one VSS bump in every
+50 um square of an array of 7 x 6 squares centred on the block, with pads
+16 um square. The pad centres are listed below, in block coordinates.
+
+=====  ========================================  ========================================  =====
+Rail   Pad centres, x (um)                       Pad centres, y (um)                       Pads
+=====  ========================================  ========================================  =====
+VDD    19.5 + 50 i, for i = 0 to 6               15.83 + 50 j, for j = 0 to 5              42
+VSS    44.5 + 50 i, for i = 0 to 6               40.83 + 50 j, for j = 0 to 5              42
+=====  ========================================  ========================================  =====
+
+The sign-off's drop analysis feeds each rail at three points (the pad's
+centre line and its two edges) along every M9 strap of that rail that lies
+whole under one of its pads. That gives 342 points on VDD and 360 on VSS. The
+chip must feed the block at these pads, or the drop figures below do not
+hold.
+
+IR drop budget
+--------------
+
+The static IR drop limit is 3% per rail, shared between the two levels of the
+block because their drops add (Burdock-SBL specification, section 11.3). The
+limits and the measured drops are listed below.
+
+=====================  ======  ========  ==============================================
+Level                  Limit   Measured  Run
+=====================  ======  ========  ==============================================
+Partition ``sbl_way``  0.5%    0.33%     ``sbl_way_own_testbench``
+Top ``sbl``            2.5%    2.13%     ``sbl_clock_sizes``
+Both levels added      3.0%    2.46%     ``sbl_clock_sizes``, ``make ir-sum``
+=====================  ======  ========  ==============================================
+
+The whole 3% is allotted to the two levels, so no share of it is left to the
+chip. The drop from the chip's supply down to the pads of section 3.2 must
+be budgeted by the chip on top of these 3%. On the frozen layouts 0.54% of
+the 3% is unused, but that margin rests on estimated power (section 10.1).
+
+Port budgets
+============
+
+Input and output delays
+-----------------------
+
+A port budget is an external delay that counts from the mean clock arrival
+at the registers of the block, not from the clock pin. The constraints give
+each delay a reference pin, the clock pin of the register nearest that mean.
+The chip must therefore clock its registers at these ports with the
+insertion delay of section 5.2 taken into account. The budgets that the
+block was closed with are listed below, and all minimum delays are 0 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 6 8 16 16
+
+   * - Interface
+     - Ports
+     - Dir
+     - Clock
+     - Functional mode
+     - Shift mode
+   * - descriptor
+     - ``desc_valid``, ``desc_data[117:0]``
+     - in
+     - ``clk``
+     - 330 ps
+     - 330 ps
+   * - verdict
+     - ``vrd_valid``, ``vrd_data[35:0]``
+     - out
+     - ``clk``
+     - 470 ps
+     - 470 ps
+   * - learn command
+     - ``lrn_valid``, ``lrn_data[127:0]``
+     - in
+     - ``clk``
+     - 420 ps
+     - 420 ps
+   * - learn command
+     - ``lrn_ready``
+     - out
+     - ``clk``
+     - 420 ps
+     - 420 ps
+   * - learn status
+     - ``lst_valid``, ``lst_data[31:0]``
+     - out
+     - ``clk``
+     - 420 ps
+     - 420 ps
+   * - APB
+     - ``apb_addr[11:0]``, ``apb_sel``, ``apb_enable``, ``apb_write``,
+       ``apb_wdata[31:0]``
+     - in
+     - ``pclk``
+     - 4.0 ns
+     - 4.0 ns
+   * - APB
+     - ``apb_rdata[31:0]``, ``apb_ready``, ``apb_slverr``
+     - out
+     - ``pclk``
+     - 4.0 ns
+     - 4.0 ns
+   * - core reset
+     - ``rst_n``
+     - in
+     - ``clk``
+     - 300 ps
+     - 300 ps
+   * - APB reset
+     - ``presetn``
+     - in
+     - ``pclk``
+     - 4.0 ns
+     - 4.0 ns
+   * - scan
+     - ``scan_en``, ``scan_in[62:0]``
+     - in
+     - ``clk``
+     - 200 ps
+     - 2.0 ns
+   * - scan
+     - ``scan_out[62:0]``
+     - out
+     - ``clk``
+     - 200 ps
+     - 2.0 ns
+   * - scan, ``pclk`` chain
+     - ``scan_in[63]``, ``scan_out[63]``
+     - in, out
+     - ``pclk``
+     - 200 ps
+     - 2.0 ns
+
+In the shift mode both clocks run at 10.0 ns. The scan ports carry no
+function in the functional mode, and their 200 ps there leave room for the
+run along the south arm.
+
+Drivers, loads and margins
+--------------------------
+
+The electrical values and margins of the constraints are listed below. They
+are those of the Burdock-SBL specification, section 13.
+
+=====================================  ===============================================
+Item                                   Value
+=====================================  ===============================================
+Driver of the inputs, clocks too       ``BUFx4_ASAP7_75t_R``, pin Y
+Load on the outputs                    6 fF
+Clock uncertainty                      28 ps for setup, 8 ps for hold
+Derates, cells and nets                5%, early and late
+Derates, SRAM macros                   10%, early and late
+Paths between ``clk`` and ``pclk``     at most 941 ps without clock latency, no hold
+                                       check
+=====================================  ===============================================
+
+Slack
+-----
+
+The slack that the block keeps with these budgets is listed below. Flat
+timing reads both levels together on the layout tool's extraction.
+
+===================================  ===========  ===========  ========================================
+Check                                Setup (SS)   Hold (FF)    Run
+===================================  ===========  ===========  ========================================
+Sign-off, both modes                 +43.5 ps     +7.7 ps      ``sbl_clock_sizes``
+Flat timing, both modes              +14.6 ps     +8.4 ps      ``sbl_clock_sizes``, ``make flat-timing``
+===================================  ===========  ===========  ========================================
+
+The worst flat setup path runs from ``rst_n`` to ``lrn_ready``, port to port
+across the north arm, because ``lrn_ready`` is gated by the reset. The worst
+hold paths end on scan inputs of top registers.
+
+Clocks
+======
+
+Clock ports
+-----------
+
+The block has two clocks, listed below. Both enter at the middle of the north
+edge.
+
+=========  ============================  =====================================
+Clock      Functional mode               Shift mode
+=========  ============================  =====================================
+``clk``    941 ps                        10.0 ns
+``pclk``   10.0 ns, asynchronous         10.0 ns
+=========  ============================  =====================================
+
+``clk`` runs down the north arm to a root at the die centre, which feeds the
+top's tree and a branch to the ``clk`` pin of each partition. The partition
+pins are driven earlier by the insertion delay inside the partition, so that
+the registers on both sides of each boundary meet.
+
+Latency and skew
+----------------
+
+The insertion delay and the skew at the port registers are listed below.
+The latencies are mean register arrivals from the clock pin, with the
+constraints' ``BUFx4_ASAP7_75t_R`` driving it, and they are the arrivals
+that the port budgets count from.
+
+================================================  ==========  ==========  ======================================
+Figure                                            SS          FF          Run
+================================================  ==========  ==========  ======================================
+``clk`` at the top's registers                    319.6 ps    201.0 ps    sign-off of ``sbl_clock_sizes``
+``pclk`` at the top's registers                   183.6 ps    112.0 ps    sign-off of ``sbl_clock_sizes``
+Partitions' registers after the top's             +22.0 ps    +6.5 ps     ``sbl_clock_sizes``
+Port skew at the top's sign-off                   11.1 ps                 sign-off of ``sbl_clock_sizes``
+Port registers of both levels from their mean     18.2 ps     7.9 ps      ``sbl_clock_sizes``, ``make flat-timing``
+Clock skew                                        18.5 ps                 sign-off of ``sbl_clock_sizes``
+Clock-pin slew (typical)                          27.8 ps                 sign-off of ``sbl_clock_sizes``
+================================================  ==========  ==========  ======================================
+
+The limit of the specification on the port registers is 30 ps from their
+mean at each corner. The Liberty views of the hand-off carry the clock tree
+path of ``clk`` and ``pclk`` against the transition at the pin, so the chip's
+timer adds the driver. The latency files of the hand-off give the mean
+register arrival with no driver on the pin, and they read less than the
+figures above by the delay that the driver adds.
+
+Resets
+======
+
+``rst_n`` is the core reset, synchronous to ``clk``, and ``presetn`` the APB
+reset, synchronous to ``pclk``. Both are active low, and the reset
+controller of the chip must deliver each already synchronized to its clock. Their
+effect, length and first transfers are given in the Burdock-SBL
+specification, section 7, and the rules for integration are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Rule
+     - Value
+   * - Minimum length of each reset
+     - 4 ``pclk`` periods (40 ns), which is 43 ``clk`` cycles, alone or with
+       the other reset
+   * - Order of release
+     - any, with both resets at the minimum length
+   * - Clocks during a reset
+     - both clocks must run
+   * - First descriptor after ``rst_n``
+     - the first cycle with ``rst_n`` high
+   * - First learn command after ``rst_n``
+     - the first cycle with ``lrn_ready`` high, 256 to 264 cycles after
+       ``rst_n`` rises, at the end of the clearing pass
+   * - First APB access after ``rst_n``
+     - a setup phase 4 or more ``pclk`` cycles after ``rst_n`` rises
+   * - First APB access after ``presetn`` alone
+     - the first ``pclk`` cycle with ``presetn`` high, answered with at
+       least 3 wait states
+
+After a core reset every partition clears its banks for 256 cycles and then
+raises ``init_done``. STATUS.init_done reads 1 once all four partitions and
+the VLAN table are cleared.
+
+Scan
+====
+
+The block is full scan with ``SDFHx1`` flip-flops, whose chains invert at
+every stage. A chain of n flip-flops therefore returns its input inverted
+when n is odd. No chain mixes clock domains, so none holds a lockup latch.
+The chains are listed below.
+
+=================================  ====================  ======================  =========================================
+Chains                             Ports                 Length (flip-flops)     Run
+=================================  ====================  ======================  =========================================
+Partition ``u_wayi``, 8 each       ``scan_in[8i+7:8i]``  161 to 167              ``make scan-shift``
+Top's own, chains 32 to 62         ``scan_in[62:32]``
+Top's ``pclk`` chain, chain 63     ``scan_in[63]``
+All 64 chains from the top's pins  ``scan_in[63:0]``     94 to 215               ``make scan-shift-top``
+=================================  ====================  ======================  =========================================
+
+Each chain ends on the ``scan_out`` bit of the same index, and none holds
+more than 250 flip-flops. Both checks ran on the layouts of runs
+``sbl_way_own_testbench`` and ``sbl_clock_sizes``, and all 72 chains shifted
+without error.
+
+``scan_en`` selects the shift mode at 1 and the functional mode at 0, and it
+is also the test enable of the clock gates. The chip must hold it at 0 in
+functional operation. In the shift mode both clocks run at 10.0 ns and the
+scan ports carry budgets of 2.0 ns. Chain 63 holds the ``pclk`` registers, so
+its two ports are timed on ``pclk``.
+
+Partition for reuse
+===================
+
+Abstract
+--------
+
+The partition ``sbl_way`` can be reused by itself. Its abstract is
+176 x 129.33 um (run ``outline_at_56_percent``) and blocks M1 to M6 over the
+whole outline. In orientation R0 the eight banks stand along the north edge
+and the signal pins lie on M5 at the south edge, from x = 126.0 to
+172.968 um. Its supply pins are 24 VDD and 24 VSS straps on M6, 0.288 um wide
+at 5.4 um, from x = 1.08 to 174.906 um. The top places it four times as
+listed below, with the origin at the die's south-west corner (run
+``outline_at_56_percent``).
+
+===========  =================  ===========  ==============
+Instance     Origin (um)        Orientation  Pins face
+===========  =================  ===========  ==============
+``u_way0``   (0, 177.33)        R0           south-east
+``u_way1``   (187.96, 177.33)   MY           south-west
+``u_way2``   (0, 0)             MX           north-east
+``u_way3``   (187.96, 0)        R180         north-west
+===========  =================  ===========  ==============
+
+The signal pins of the partition are listed below by group. The groups
+interleave along the edge, so their spans overlap.
+
+=============================================  ====  =====  =====================
+Pins                                           Dir   Count  Span in x (um)
+=============================================  ====  =====  =====================
+``srch_valid``, ``srch_probe``, ``srch_key``   in    100    140.784 to 172.968
+``acc_valid``, ``acc_write``, ``acc_bank``,    in    141    126.000 to 161.832
+``acc_row``, ``acc_wdata``
+``acc_done``                                   out   1      137.040 to 137.064
+``res_*``                                      out   19     137.424 to 164.328
+``rd_valid``, ``rd_data``                      out   129    126.192 to 164.136
+``cfg_seed``, ``cfg_epoch``,                   in    80     138.384 to 163.368
+``cfg_lease_limit``
+``init_done``                                  out   1      135.600 to 135.624
+``clk``, ``rst_n``                             in    2      138.096 to 163.464
+``scan_en``, ``scan_in[7:0]``                  in    9      138.192 to 164.616
+``scan_out[7:0]``                              out   8      139.344 to 164.808
+=============================================  ====  =====  =====================
+
+Budgets
+-------
+
+Every crossing between the top and a partition is register to register, and
+the top's side takes 60% of the period (Burdock-SBL specification, section
+13.1). The budgets of the partition are listed below. They count from its
+mean register arrival, and all minimum delays are 0 ps.
+
+=========================================================  ====  ================  ===========
+Ports                                                      Dir   Functional mode   Shift mode
+=========================================================  ====  ================  ===========
+``rst_n``, ``srch_*``, ``acc_*`` inputs, ``cfg_*``         in    565 ps            565 ps
+``acc_done``, ``res_*``, ``rd_*``, ``init_done``           out   565 ps            565 ps
+``scan_en``, ``scan_in[7:0]``                              in    565 ps            3.0 ns
+``scan_out[7:0]``                                          out   565 ps            3.0 ns
+=========================================================  ====  ================  ===========
+
+Its inputs are driven by ``BUFx4_ASAP7_75t_R`` and its outputs carry 4 fF,
+with the clock margins and derates of section 4.2. Its figures are listed
+below.
+
+=========================================  ==================  ===========================
+Figure                                     Value               Run
+=========================================  ==================  ===========================
+Sign-off setup (SS), hold (FF)             +81.3 ps, +11.1 ps  ``sbl_way_own_testbench``
+Mean register latency, SS and FF           190.9 ps, 112.8 ps  ``sbl_way_own_testbench``
+Port skew                                  5.4 ps              ``sbl_way_routed``
+Static IR drop, limit 0.5%                 0.33%               ``sbl_way_own_testbench``
+Power with the workload (estimate)         59.7 mW             ``sbl_way_own_testbench``
+=========================================  ==================  ===========================
+
+The register latency is measured from the ``clk`` pin of the partition with
+no driver on it, as in its Liberty views, and the top drives each partition
+pin earlier by that much.
+
+Hand-off views
+==============
+
+Building
+--------
+
+The views are built by ``make handoff`` into ``build/handoff``, one folder a
+level, from the ECO databases. The settings are listed below.
+
+=====================  ===============================  ===========================================
+Variable               Default                          Use
+=====================  ===============================  ===========================================
+``HANDOFF_OUT``        ``build/handoff``                folder of the hand-off
+``HANDOFF_WAY_DIR``    ``build/sbl_way_eco``            the partition's routed database and views
+``HANDOFF_TOP_DIR``    ``build/sbl``                    the top's routed database
+``HANDOFF_TOP_GDS``    ``build/sbl_eco/final.gds``      the top's GDS with the ECO partition
+``NUM_CORES``          8                                threads of each session
+=====================  ===============================  ===========================================
+
+The target reads these folders and never starts a layout stage. It stops
+with an error when any input is missing or empty, and it builds again only
+what a changed input reaches. The hand-off folder is a build result and is
+not committed.
+
+Files
+-----
+
+Each level's folder holds the files below, named after the level (``sbl`` or
+``sbl_way``).
+
+=======================  ===============================================================
+File                     Contents
+=======================  ===============================================================
+``LEVEL.gds``            layout, with the SRAMs' cells empty
+``LEVEL.lef``            abstract with outline, pins, supply pins and blockages
+``LEVEL_slow.lib``       timing model at SS (0.63 V, 100 C), functional mode
+``LEVEL_fast.lib``       timing model at FF (0.77 V, 0 C), functional mode
+``LEVEL_slow.latency``   mean register latency from ``clk`` at SS, in ps
+``LEVEL_fast.latency``   mean register latency from ``clk`` at FF, in ps
+``LEVEL.v``              routed netlist, with fill, decap and tap cells
+``LEVEL_slow.spef``      parasitics for the slow corner
+``LEVEL_fast.spef``      parasitics for the fast corner
+``LEVEL.func.sdc``       constraints of the functional mode
+``LEVEL.shift.sdc``      constraints of the shift mode
+=======================  ===============================================================
+
+``manifest.sha256`` beside the two folders lists every file with its SHA-256
+sum, and ``sha256sum -c manifest.sha256`` in that folder checks a copy.
+
+How each view is made
+---------------------
+
+* The GDS of each level comes from its ECO build, and the top's holds the
+  ECO partition. The platform ships no layout of the SRAM macros (``fakeram_256x128``,
+  ``fakeram_256x64``, ``fakeregfile_128x64``), so their cells are empty, and
+  their LEF and Liberty come from the platform.
+* The top's abstract and Liberty views are written from its routed database
+  and extracted wires, with the partition's views as its four instances. Each
+  corner is written in a session of its own, from the functional constraints
+  without ``set_driving_cell``, since a driver on the clock pin would count
+  into every arc. The functional constraints hold ``scan_en`` at 0, so
+  ``scan_en`` has no arcs in the top's views.
+* The abstract, Liberty and latency files of the partition are copies of
+  its routed views, the ones that the top reads. They are written the same
+  way, but from the flow's copy of the functional constraints, in which
+  ``scan_en`` is free, so they time ``scan_en`` at the functional period.
+* The Liberty models leave out the path exceptions that end on a clock or an
+  inner pin. These are the bounds and the cut hold checks between ``clk`` and
+  ``pclk``, so a port path that crosses between the clocks is modelled
+  tighter than the block was closed. The area in the Liberty views is not the
+  outline, which is given by the abstract.
+* The SPEF files are the layout tool's extraction at the finish stage. The
+  platform's extraction rules hold one corner, so the slow and fast files are
+  the same. The sign-off extracts the layout again with its own via
+  resistances, and its slack figures rest on that extraction, not on these
+  files.
+* The constraints of each mode are those of the level, read on its routed
+  database with the extracted wires and written out again. The layout adds
+  the propagated clocks and, for each port budget, the register that it
+  counts from (``-reference_pin``). The driving cells and loads of section
+  4.2 stay in, and the files can be read without any script of the
+  project's.
+
+The target was run on the frozen layouts (the partition of run
+``sbl_way_own_testbench`` and the top of run ``sbl_clock_sizes``) in place of
+the ECO databases. The abstract of each level matched its routed DEF in
+outline and in the layer and shape of all pins, each Liberty file held the
+signal ports of its level and no others, and the target stopped with an
+error when one input was missing. The sign-off of either level has not been
+run on the hand-off files.
+
+Estimates and open figures
+==========================
+
+Estimates
+---------
+
+The SRAM macros have typical-only timing views, which the constraints derate
+by 10% at each corner. The figures that rest on them are estimates. These
+are the slack of paths into and out of the SRAMs, the bank clock lead
+(42.0 to 45.6 ps in the partition, run ``sbl_way_routed``, and 39.4 ps at the
+SRAMs of the top, run ``sbl_clock_sizes``) and the planned SRAM delays of the
+Burdock-SBL specification, section 13.1.
+
+Power and IR drop rest on the stated power of the macros (4.0 mW a bank,
+2.5 mW for the VLAN table and 2.0 mW for each queue half, about 134.5 mW in
+all, Burdock-SBL specification, section 10). The 264.0 mW of the block (run
+``sbl_clock_sizes``), the 59.7 mW of a partition (run
+``sbl_way_own_testbench``) and the drop figures of section 3.3 are therefore
+estimates. The drop analysis also draws the whole current of a partition or
+a macro at its centre line, where the real, spread-out load drops less.
+
+To be filled from the release run
+---------------------------------
+
+**The figures below are not measured yet. They are to be filled from the
+release run of the ECO layouts, and until then the frozen figures of the
+sections above stand in for them.**
+
+=============================================================  ===================================
+Figure                                                         Value
+=============================================================  ===================================
+ECO partition, sign-off setup (SS) and hold (FF)               to be filled from the release run
+ECO partition, mean register latency, SS and FF                to be filled from the release run
+Top with the ECO partition, sign-off setup (SS) and hold (FF)  to be filled from the release run
+Top with the ECO partition, flat setup (SS) and hold (FF)      to be filled from the release run
+Top with the ECO partition, port registers from their mean     to be filled from the release run
+Top, mean register latency in the hand-off latency files       to be filled from the release run
+Static IR drop of each level and added, ECO layouts            to be filled from the release run
+Power with the workload, ECO layouts (estimate)                to be filled from the release run
+SHA-256 of the released ``manifest.sha256``                    to be filled from the release run
+=============================================================  ===================================
+
+Not checked
+-----------
+
+Pins lie on the tracks of the block in its own orientation. Whether they stay
+on the chip's tracks in a mirrored orientation or at another origin has not
+been checked.

@@ -72,7 +72,8 @@ which are not part of the repository.
        the stash applies the lease rule to dynamic entries. The
        specification bounds the epoch period and the lease limit.
      - ``+test=aging`` across the epoch wrap in a way and in the stash; passes.
-       The static-entry case belongs to the ECO
+       Static entries in the ways are kept since the ECO, ``+test=static``
+       in both testbenches of the ECO configurations; passes
    * - 5
      - An occupant with a double-bit error in its key is probed with the
        garbled key and moved with fresh check bits. This creates a binding
@@ -90,7 +91,8 @@ which are not part of the repository.
      - The top is fed along its M9 straps under each pad, with 1.6 um M8 and
        M9 straps densest over the bank rows, and the limit is split as 0.5%
        in the partition and 2.5% at the top.
-     - signoff ir at both levels, planned
+     - signoff ir at both levels: 0.33% in the partition, 2.13% at the top,
+       2.46% added (run ``sbl_clock_sizes``, ``make ir-sum``); passes
    * - 7
      - An 8 um pin channel between two facing banks carries about 406 nets
        against 388 vertical tracks.
@@ -163,8 +165,9 @@ which are not part of the repository.
      - minor
      - An offset of at least 35 ps at the fast corner, and the hold buffers
        that remain are counted in the cell estimate.
-     - partition clock tree (banks 42 ps ahead at the fast corner) and
-       partition sign-off slack at FF, passing; top planned
+     - partition clock tree (banks 42 ps ahead at the fast corner), top's
+       SRAMs 39.4 ps ahead, sign-off hold at FF at both levels (run
+       ``sbl_clock_sizes``); passes
    * - 17
      - The partition's timing views carry the clock port's driver in every
        arc (25 ps), so the top reads boundary hold about 23 ps better than
@@ -173,7 +176,8 @@ which are not part of the repository.
      - Views are written from the routed database, one corner per session,
        from constraints without a driving cell, and the boundary paths are
        closed in flat timing at FF.
-     - flat timing at FF in both modes, planned
+     - flat timing at FF in both modes (+8.4 ps hold, run
+       ``sbl_clock_sizes``); passes
 
 Second review
 =============
@@ -190,8 +194,7 @@ specification.
      - Failing case
      - Severity
      - Fix
-     - views written so at the partition; flat timing at FF in both modes
-       planned
+     - Covered by
    * - 1
      - The rank checks on the low 16 bits of the MAC and of the IP address
        say nothing about the 11 index bits that 8 banks actually use, so

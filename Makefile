@@ -61,18 +61,6 @@ signoff-frozen: signoff-sbl_way signoff-sbl own-checks flat-timing
 
 signoff-eco: signoff-sbl_way_eco signoff-sbl_eco eq-sbl_way_eco own-checks-eco flat-timing-eco
 
-# Under make -j the ECO waits for the frozen level that it starts from, and
-# the ECO partition's run goes on beside the frozen top's.
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-$(BUILD)/sbl/1_floorplan.inputs: | sbl_way-views
-$(BUILD)/sbl/final.gds: | sbl_way-gds
-signoff-sbl_way_eco: | signoff-sbl_way
-$(BUILD)/sbl_eco/final.inputs: | sbl-gds
-signoff-sbl_eco: | signoff-sbl
-eq-sbl_way_eco: | signoff-sbl_way_eco
-own-checks-eco flat-timing-eco: | signoff-sbl_eco own-checks flat-timing
-own-checks flat-timing: | signoff-sbl
-endif
 
 signoff-sbl_way: sbl_way-gds sbl_way-views
 	$(SIGNOFF) run signoff/sbl_way.toml -j 8 $(RECORD) $(RELEASE)

@@ -11,7 +11,6 @@ include flow/handoff.mk
 
 SIGNOFF ?= signoff
 RECORD  ?= --record
-RELEASE ?=
 PYTHON  ?= python3
 LEVELS  := sbl_way sbl
 CI_DIR  := $(BUILD)/ci
@@ -54,7 +53,7 @@ model-murphi:
 # ----------------------------------------------------------------------------
 # The partition goes first: the top reads its routed views and GDS. The
 # frozen design is signed off before its ECO, which starts from the frozen
-# routed partition. RELEASE=--release applies the release bars to every run.
+# routed partition.
 signoff: signoff-frozen signoff-eco
 
 signoff-frozen: signoff-sbl_way signoff-sbl own-checks flat-timing
@@ -62,13 +61,25 @@ signoff-frozen: signoff-sbl_way signoff-sbl own-checks flat-timing
 signoff-eco: signoff-sbl_way_eco signoff-sbl_eco eq-sbl_way_eco own-checks-eco flat-timing-eco
 
 
+# The release bars on the same build, after make signoff has recorded the
+# figures that they are compared with. The sign-off command refuses a
+# release run that also records.
+RELEASE_CONFIGS := sbl_way sbl sbl_way_eco sbl_eco
+
+release:
+	@status=0; for config in $(RELEASE_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j 8 --release --out $(BUILD)/release/$$config || status=1; \
+	done; exit $$status
+
+.PHONY: release
+
 signoff-sbl_way: sbl_way-gds sbl_way-views
-	$(SIGNOFF) run signoff/sbl_way.toml -j 8 $(RECORD) $(RELEASE)
+	$(SIGNOFF) run signoff/sbl_way.toml -j 8 $(RECORD)
 
 # The top's feed points in its configuration must match the routed straps.
 signoff-sbl: signoff-sbl_way sbl-gds
 	$(PYTHON) scripts/bump_sources.py --check --def $(BUILD)/sbl/final.def
-	$(SIGNOFF) run signoff/sbl.toml -j 8 $(RECORD) $(RELEASE)
+	$(SIGNOFF) run signoff/sbl.toml -j 8 $(RECORD)
 
 bump-sources: sbl-gds
 	$(PYTHON) scripts/bump_sources.py --def $(BUILD)/sbl/final.def

@@ -12,7 +12,6 @@ BUILD   ?= build
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 RECORD  ?= --record
-RELEASE ?=
 
 ECO_DIR     := $(BUILD)/eco
 ECO_SRC     := $(ECO_DIR)/src
@@ -78,12 +77,12 @@ eco-function: eco-sources
 # Sign-off
 # ----------------------------------------------------------------------------
 signoff-sbl_way_eco: eco-sources synth-sbl_way_eco sbl_way_eco-gds sbl_way_eco-views
-	$(SIGNOFF) run signoff/sbl_way_eco.toml -j 8 $(RECORD) $(RELEASE)
+	$(SIGNOFF) run signoff/sbl_way_eco.toml -j 8 $(RECORD)
 
 # The top's feed points are those of the frozen top, from the same DEF.
 signoff-sbl_eco: signoff-sbl_way_eco sbl_eco-gds
 	$(PYTHON) scripts/bump_sources.py --check --def $(ECO_FEED_DEF) --config signoff/sbl_eco.toml
-	$(SIGNOFF) run signoff/sbl_eco.toml -j 8 $(RECORD) $(RELEASE)
+	$(SIGNOFF) run signoff/sbl_eco.toml -j 8 $(RECORD)
 
 bump-sources-eco:
 	$(PYTHON) scripts/bump_sources.py --def $(ECO_FEED_DEF) --config signoff/sbl_eco.toml

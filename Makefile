@@ -21,7 +21,7 @@ CI_DIR  := $(BUILD)/ci
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: function eco-function model-python sbl_way-place eq-sbl_way-synth eq-sbl_way-scan early floorplan-check
+ci: function eco-function eco-directed eco-directed-self-test model-python sbl_way-place eq-sbl_way-synth eq-sbl_way-scan early floorplan-check
 
 # lock, design description, testbench, coverage and mutants at each level
 function:
@@ -58,7 +58,7 @@ signoff: signoff-frozen signoff-eco
 
 signoff-frozen: signoff-sbl_way signoff-sbl own-checks flat-timing
 
-signoff-eco: signoff-sbl_way_eco signoff-sbl_eco eq-sbl_way_eco own-checks-eco flat-timing-eco
+signoff-eco: eco-directed signoff-sbl_way_eco signoff-sbl_eco eq-sbl_way_eco own-checks-eco flat-timing-eco
 
 
 # The release bars on the same build, after make signoff has recorded the

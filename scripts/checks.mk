@@ -31,7 +31,9 @@ FLOORPLAN_WAY = $(PYTHON) scripts/check_floorplan.py --level sbl_way --def $(WAY
 FLOORPLAN_TOP = $(PYTHON) scripts/check_floorplan.py --level sbl --def $(TOP_DEF) --lef $(ROUTED_WAY_LEF)
 SLVT_SHARE = $(PYTHON) scripts/slvt_share.py --way-netlist $(SCAN_SHIFT_NETLIST) --top-netlist $(TOP_NETLIST) \
   --limit $(SLVT_LIMIT_PCT) --work $(OWN_CHECK_DIR)/slvt_share
-IR_SUM = $(PYTHON) scripts/ir_sum.py --report sbl_way $(IR_REPORT_WAY) --report sbl $(IR_REPORT_TOP) \
+IR_LEVEL_WAY       ?= sbl_way
+IR_LEVEL_TOP       ?= sbl
+IR_SUM = $(PYTHON) scripts/ir_sum.py --report $(IR_LEVEL_WAY) $(IR_REPORT_WAY) --report $(IR_LEVEL_TOP) $(IR_REPORT_TOP) \
   --limit $(IR_LIMIT_PCT) --work $(OWN_CHECK_DIR)/ir_sum
 
 .PHONY: scan-shift scan-shift-self-test scan-shift-top scan-shift-top-self-test \
@@ -111,6 +113,7 @@ own-checks-eco: eco-top-frozen
 	$(MAKE) --no-print-directory own-checks ROUTED_WAY_DIR=$(ECO_WAY_DIR) OWN_CHECK_DIR=$(BUILD)/owncheck_eco \
 	  SCAN_SHIFT_STITCH=$(BUILD)/sbl_way/logs/2_place.log \
 	  IR_REPORT_WAY=$(SIGNOFF_REPORTS)/sbl_way_eco/report.json IR_REPORT_TOP=$(SIGNOFF_REPORTS)/sbl_eco/report.json \
+	  IR_LEVEL_WAY=sbl_way=sbl_way_eco IR_LEVEL_TOP=sbl=sbl_eco \
 	  RESET_4STATE_RTL=$(BUILD)/eco/src/rtl
 
 # The sign-off's frozen check refuses a start that equals the final layout,

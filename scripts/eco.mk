@@ -86,3 +86,17 @@ signoff-sbl_eco: signoff-sbl_way_eco sbl_eco-gds
 
 bump-sources-eco:
 	$(PYTHON) scripts/bump_sources.py --def $(ECO_FEED_DEF) --config signoff/sbl_eco.toml
+
+# ----------------------------------------------------------------------------
+# Directed test of the change
+# ----------------------------------------------------------------------------
+# The test "static" of the patched testbenches, in the top's and in the
+# partition's, must fail on the frozen RTL and pass on the patched RTL.
+# build/eco/directed/results.txt records the four runs.
+eco-directed: eco-sources
+	scripts/eco_directed.sh $(ECO_DIR)/directed $(ECO_SRC)
+
+eco-directed-self-test: eco-sources
+	scripts/eco_directed.sh $(ECO_DIR)/directed_self_test $(ECO_SRC) --self-test
+
+.PHONY: eco-directed eco-directed-self-test

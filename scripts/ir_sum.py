@@ -34,8 +34,20 @@ def level_share(level):
     return float(value)
 
 
-def read_report(path, level):
+def split_level(spec):
+    """LEVEL or LEVEL=NAME: the design level, whose limits give its share, and
+    the configuration whose report is read (the ECO's, say). The name must
+    begin with the level's."""
+    level, _, name = spec.partition("=")
+    name = name or level
+    if not level or not (name == level or name.startswith(level + "_")):
+        raise CheckError(f"report name {name!r} is not of level {level!r}")
+    return level, name
+
+
+def read_report(path, spec):
     """Worst drop of the level and the drop on each rail, in percent."""
+    level, name = split_level(spec)
     if not os.path.exists(path):
         raise CheckError(f"{level}: no sign-off report {path}")
     with open(path) as handle:
@@ -43,14 +55,14 @@ def read_report(path, level):
             report = json.load(handle)
         except json.JSONDecodeError as error:
             raise CheckError(f"{path}: not JSON ({error})")
-    return parse_report(report, path, level)
+    return parse_report(report, path, name)
 
 
-def parse_report(report, path, level):
+def parse_report(report, path, name):
     if not isinstance(report, dict):
         raise CheckError(f"{path}: not a report object")
-    if report.get("name") != level:
-        raise CheckError(f"{path}: report of {report.get('name')!r}, not {level}")
+    if report.get("name") != name:
+        raise CheckError(f"{path}: report of {report.get('name')!r}, not {name}")
     if "ir" in (report.get("not_run") or []):
         raise CheckError(f"{path}: the IR check did not run")
     figure = (report.get("figures") or {}).get("ir_drop_pct")
@@ -86,9 +98,10 @@ def judge(reports, limit):
     """Table rows and the problems found. The sum of the worst rails of the
     levels is judged, which bounds the sum on every rail."""
     rows, figures, rails = [], [], {}
-    for level, path in reports:
-        figure, level_rails, status = read_report(path, level)
-        rows.append((level, figure, level_share(level), level_rails, status))
+    for spec, path in reports:
+        figure, level_rails, status = read_report(path, spec)
+        level, name = split_level(spec)
+        rows.append((name, figure, level_share(level), level_rails, status))
         figures.append(figure)
         for rail, value in level_rails.items():
             rails.setdefault(rail, []).append(value)
@@ -103,11 +116,11 @@ def judge(reports, limit):
 
 
 def show(rows, total, rails, limit):
-    print(f"{'level':10s} {'drop %':>8s} {'share %':>8s}  sign-off  rails")
+    print(f"{'level':12s} {'drop %':>8s} {'share %':>8s}  sign-off  rails")
     for level, figure, level_share_pct, level_rails, status in rows:
-        print(f"{level:10s} {figure:8.3f} {level_share_pct:8.1f}  {str(status):8s}  "
+        print(f"{level:12s} {figure:8.3f} {level_share_pct:8.1f}  {str(status):8s}  "
               + ", ".join(f"{r} {v:.3f}" for r, v in sorted(level_rails.items())))
-    print(f"{'sum':10s} {total:8.3f} {limit:8.1f}            "
+    print(f"{'sum':12s} {total:8.3f} {limit:8.1f}            "
           + ", ".join(f"{r} {v:.3f}" for r, v in sorted(rails.items())))
 
 
@@ -135,14 +148,17 @@ def self_test(reports, limit, work):
     def not_run(top):
         top["not_run"] = ["ir"]
 
+    def other_name(top):
+        top["name"] = "other"
+
     cases = [(over_sum, "sums to"), (no_figure, "no figure ir_drop_pct"), (no_section, "no checks.ir"),
-             (not_run, "did not run"), (None, "no sign-off report")]
+             (not_run, "did not run"), (other_name, "report of 'other'"), (None, "no sign-off report")]
     failures = 0
     for spoil, seen in cases:
         name = spoil.__name__ if spoil else "missing_report"
         spoiled = []
         for (level, _), report in zip(reports, originals):
-            path = os.path.join(work, f"{name}.{level}.json")
+            path = os.path.join(work, f"{name}.{level.replace('=', '.')}.json")
             if level == reports[-1][0]:
                 report = copy.deepcopy(report)
                 if spoil is None:
@@ -170,7 +186,8 @@ def self_test(reports, limit, work):
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop of the partition and the top, summed")
     parser.add_argument("--report", nargs=2, action="append", metavar=("LEVEL", "JSON"), required=True,
-                        help="a level's sign-off report, partition first")
+                        help="a level's sign-off report, partition first; LEVEL=NAME reads the report "
+                             "of configuration NAME (an ECO's) against the level's share")
     parser.add_argument("--limit", type=float, default=3.0)
     parser.add_argument("--work", default=tempfile.gettempdir())
     parser.add_argument("--self-test", action="store_true")

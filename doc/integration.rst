@@ -15,13 +15,15 @@ of the hardened partition ``sbl_way`` with eight SRAM banks each. Its
 function, registers and resets are given in the Burdock-SBL specification and
 its ports in the Burdock-SBL interface specification.
 
-Both levels are signed off on their frozen layouts, the partition in run
-``sbl_way_own_testbench`` and the top in run ``sbl_clock_sizes``. The block is
-handed over with a metal-only ECO in the partition, after which static
-bindings ignore lease age. The ECO keeps the partition's outline and pins, and
-the top's own database is unchanged. Every figure below names the run that
-gave it. They describe the frozen layouts, and the figures of the ECO are
-collected in section 10.2.
+Both levels are signed off on their frozen layouts in run
+``release_1_0_r2``, the run of release 1.0 on commit ``358b258``, which built
+both levels, frozen and ECO, from an empty build folder. The block is handed
+over with a metal-only ECO in the partition, after which static bindings
+ignore lease age. The ECO keeps the partition's outline and pins, and the
+top's own database is unchanged. Every figure below names the run that gave
+it. They describe the frozen layouts, which the ECO leaves as they were
+outside the four nets that it routes again in each partition, and the
+figures of the ECO are collected in section 10.2.
 
 The main figures of the block are listed below.
 
@@ -32,12 +34,11 @@ Outline                             364 x 306.66 um                             
 Core clock ``clk``                  941 ps                                      specification
 APB clock ``pclk``                  10.0 ns, asynchronous to ``clk``            specification
 SRAM macros                         35                                          specification
-Signal pins                         533                                         run ``sbl_clock_sizes``
-Cells routed                        27,991 at the top, 8,648 in each partition  runs ``sbl_clock_sizes`` and
-                                                                                ``sbl_way_own_testbench``
-Sign-off setup, slow corner         +43.5 ps                                    run ``sbl_clock_sizes``
-Sign-off hold, fast corner          +7.7 ps                                     run ``sbl_clock_sizes``
-Power with the workload (estimate)  264.0 mW                                    run ``sbl_clock_sizes``
+Signal pins                         533                                         run ``release_1_0_r2``
+Cells routed                        28,489 at the top, 8,648 in each partition  run ``release_1_0_r2``
+Sign-off setup, slow corner         +49.5 ps                                    run ``release_1_0_r2``
+Sign-off hold, fast corner          +13.8 ps                                    run ``release_1_0_r2``
+Power with the workload (estimate)  264.0 mW                                    run ``release_1_0_r2``
 ==================================  ==========================================  ==============================
 
 Outline and pins
@@ -168,9 +169,9 @@ limits and the measured drops are listed below.
 =====================  ======  ========  ==============================================
 Level                  Limit   Measured  Run
 =====================  ======  ========  ==============================================
-Partition ``sbl_way``  0.5%    0.33%     ``sbl_way_own_testbench``
-Top ``sbl``            2.5%    2.13%     ``sbl_clock_sizes``
-Both levels added      3.0%    2.46%     ``sbl_clock_sizes``, ``make ir-sum``
+Partition ``sbl_way``  0.5%    0.33%     ``release_1_0_r2``
+Top ``sbl``            2.5%    2.13%     ``release_1_0_r2``
+Both levels added      3.0%    2.46%     ``release_1_0_r2``, ``make ir-sum``
 =====================  ======  ========  ==============================================
 
 The whole 3% is allotted to the two levels, so no share of it is left to the
@@ -306,13 +307,14 @@ timing reads both levels together on the layout tool's extraction.
 ===================================  ===========  ===========  ========================================
 Check                                Setup (SS)   Hold (FF)    Run
 ===================================  ===========  ===========  ========================================
-Sign-off, both modes                 +43.5 ps     +7.7 ps      ``sbl_clock_sizes``
-Flat timing, both modes              +14.6 ps     +8.4 ps      ``sbl_clock_sizes``, ``make flat-timing``
+Sign-off, both modes                 +49.5 ps     +13.8 ps     ``release_1_0_r2``
+Flat timing, both modes              +15.8 ps     +11.3 ps     ``release_1_0_r2``, ``make flat-timing``
 ===================================  ===========  ===========  ========================================
 
 The worst flat setup path runs from ``rst_n`` to ``lrn_ready``, port to port
 across the north arm, because ``lrn_ready`` is gated by the reset. The worst
-hold paths end on scan inputs of top registers.
+flat hold paths end on a scan input inside each partition
+(``c6_word[116]``, +11.3 ps in all four instances).
 
 Clocks
 ======
@@ -346,13 +348,13 @@ that the port budgets count from.
 ================================================  ==========  ==========  ======================================
 Figure                                            SS          FF          Run
 ================================================  ==========  ==========  ======================================
-``clk`` at the top's registers                    319.6 ps    201.0 ps    sign-off of ``sbl_clock_sizes``
-``pclk`` at the top's registers                   183.6 ps    112.0 ps    sign-off of ``sbl_clock_sizes``
-Partitions' registers after the top's             +22.0 ps    +6.5 ps     ``sbl_clock_sizes``
-Port skew at the top's sign-off                   11.1 ps                 sign-off of ``sbl_clock_sizes``
-Port registers of both levels from their mean     18.2 ps     7.9 ps      ``sbl_clock_sizes``, ``make flat-timing``
-Clock skew                                        18.5 ps                 sign-off of ``sbl_clock_sizes``
-Clock-pin slew (typical)                          27.8 ps                 sign-off of ``sbl_clock_sizes``
+``clk`` at the top's registers                    311.8 ps    193.2 ps    sign-off of ``release_1_0_r2``
+``pclk`` at the top's registers                   167.1 ps    102.1 ps    sign-off of ``release_1_0_r2``
+Partitions' registers after the top's             +7.3 ps     +0.3 ps     finish stage of ``release_1_0_r2``
+Port skew at the top's sign-off                   8.7 ps                  sign-off of ``release_1_0_r2``
+Port registers of both levels from their mean     11.6 ps     9.5 ps      ``release_1_0_r2``, ``make flat-timing``
+Clock skew                                        17.1 ps                 sign-off of ``release_1_0_r2``
+Clock-pin slew (typical)                          33.0 ps                 sign-off of ``release_1_0_r2``
 ================================================  ==========  ==========  ======================================
 
 The limit of the specification on the port registers is 30 ps from their
@@ -417,9 +419,8 @@ All 64 chains from the top's pins  ``scan_in[63:0]``     94 to 215              
 =================================  ====================  ======================  =========================================
 
 Each chain ends on the ``scan_out`` bit of the same index, and none holds
-more than 250 flip-flops. Both checks ran on the layouts of runs
-``sbl_way_own_testbench`` and ``sbl_clock_sizes``, and all 72 chains shifted
-without error.
+more than 250 flip-flops. Both checks ran on the layouts of run
+``release_1_0_r2``, frozen and ECO, and all 72 chains shifted without error.
 
 ``scan_en`` selects the shift mode at 1 and the functional mode at 0, and it
 is also the test enable of the clock gates. The chip must hold it at 0 in
@@ -495,11 +496,11 @@ below.
 =========================================  ==================  ===========================
 Figure                                     Value               Run
 =========================================  ==================  ===========================
-Sign-off setup (SS), hold (FF)             +81.3 ps, +11.1 ps  ``sbl_way_own_testbench``
-Mean register latency, SS and FF           190.9 ps, 112.8 ps  ``sbl_way_own_testbench``
-Port skew                                  5.4 ps              ``sbl_way_routed``
-Static IR drop, limit 0.5%                 0.33%               ``sbl_way_own_testbench``
-Power with the workload (estimate)         59.7 mW             ``sbl_way_own_testbench``
+Sign-off setup (SS), hold (FF)             +81.3 ps, +11.1 ps  ``release_1_0_r2``
+Mean register latency, SS and FF           190.9 ps, 112.8 ps  ``release_1_0_r2``, latency files
+Port skew                                  5.4 ps              ``release_1_0_r2``
+Static IR drop, limit 0.5%                 0.33%               ``release_1_0_r2``
+Power with the workload (estimate)         59.7 mW             ``release_1_0_r2``
 =========================================  ==================  ===========================
 
 The register latency is measured from the ``clk`` pin of the partition with
@@ -589,13 +590,14 @@ How each view is made
   4.2 stay in, and the files can be read without any script of the
   project's.
 
-The target was run on the frozen layouts (the partition of run
-``sbl_way_own_testbench`` and the top of run ``sbl_clock_sizes``) in place of
-the ECO databases. The abstract of each level matched its routed DEF in
-outline and in the layer and shape of all pins, each Liberty file held the
-signal ports of its level and no others, and the target stopped with an
-error when one input was missing. The sign-off of either level has not been
-run on the hand-off files.
+In run ``release_1_0_r2`` (commit ``358b258``) the target built the 22 files
+from the release build in about a quarter of a minute. The ECO partition's
+abstract equals the frozen one byte for byte. A one-off comparison, whose
+script is not kept in the repository, found the abstract of each level equal
+to its routed DEF in outline and in the layer and shape of all pins (535 pins
+at the top, 492 in the partition), and each Liberty file holding the signal
+ports of its level and no others (533 and 490). The sign-off of either
+level has not been run on the hand-off files.
 
 Estimates and open figures
 ==========================
@@ -605,39 +607,46 @@ Estimates
 
 The SRAM macros have typical-only timing views, which the constraints derate
 by 10% at each corner. The figures that rest on them are estimates. These
-are the slack of paths into and out of the SRAMs, the bank clock lead
-(42.0 to 45.6 ps in the partition, run ``sbl_way_routed``, and 39.4 ps at the
-SRAMs of the top, run ``sbl_clock_sizes``) and the planned SRAM delays of the
-Burdock-SBL specification, section 13.1.
+are the slack of paths into and out of the SRAMs, the bank clock lead at the
+fast corner (42.0 to 45.6 ps in the partition and 35.3 ps at the SRAMs of the
+top, finish stage of run ``release_1_0_r2``) and the planned SRAM delays of
+the Burdock-SBL specification, section 13.1.
 
 Power and IR drop rest on the stated power of the macros (4.0 mW a bank,
 2.5 mW for the VLAN table and 2.0 mW for each queue half, about 134.5 mW in
-all, Burdock-SBL specification, section 10). The 264.0 mW of the block (run
-``sbl_clock_sizes``), the 59.7 mW of a partition (run
-``sbl_way_own_testbench``) and the drop figures of section 3.3 are therefore
-estimates. The drop analysis also draws the whole current of a partition or
+all, Burdock-SBL specification, section 10). The 264.0 mW of the block and
+the 59.7 mW of a partition (run ``release_1_0_r2``) and the drop figures of
+section 3.3 are therefore estimates. The drop analysis also draws the whole current of a partition or
 a macro at its centre line, where the real, spread-out load drops less.
 
-To be filled from the release run
----------------------------------
+Figures of the ECO
+------------------
 
-**The figures below are not measured yet. They are to be filled from the
-release run of the ECO layouts, and until then the frozen figures of the
-sections above stand in for them.**
+The figures of the ECO layouts, from run ``release_1_0_r2``, are listed
+below. The top's own layout is the frozen one.
 
-=============================================================  ===================================
+=============================================================  ====================================================================
 Figure                                                         Value
-=============================================================  ===================================
-ECO partition, sign-off setup (SS) and hold (FF)               to be filled from the release run
-ECO partition, mean register latency, SS and FF                to be filled from the release run
-Top with the ECO partition, sign-off setup (SS) and hold (FF)  to be filled from the release run
-Top with the ECO partition, flat setup (SS) and hold (FF)      to be filled from the release run
-Top with the ECO partition, port registers from their mean     to be filled from the release run
-Top, mean register latency in the hand-off latency files       to be filled from the release run
-Static IR drop of each level and added, ECO layouts            to be filled from the release run
-Power with the workload, ECO layouts (estimate)                to be filled from the release run
-SHA-256 of the released ``manifest.sha256``                    to be filled from the release run
-=============================================================  ===================================
+=============================================================  ====================================================================
+ECO partition, sign-off setup (SS) and hold (FF)               +72.8 ps, +11.1 ps (SIGNOFF PASS)
+ECO partition, mean register latency, SS and FF                191.0 ps, 112.8 ps (latency files)
+Top with the ECO partition, sign-off setup (SS) and hold (FF)  +49.5 ps, +13.8 ps (SIGNOFF OPEN, see below)
+Top with the ECO partition, flat setup (SS) and hold (FF)      +17.5 ps, +11.3 ps
+Top with the ECO partition, port registers from their mean     11.6 ps (SS), 9.5 ps (FF)
+Top, mean register latency in the hand-off latency files       271.7 ps (SS), 176.9 ps (FF)
+Static IR drop of each level and added, ECO layouts            0.33% and 2.13%, 2.46% (estimate)
+Power with the workload, ECO layouts (estimate)                59.7 mW a partition, 264.0 mW
+SHA-256 of the released ``manifest.sha256``                    ``3c54d68cc126f8f7cfd61da21db8883881b76db6410d7f3aeda66a2a37663f60``
+=============================================================  ====================================================================
+
+The ECO changes 0 cells and reroutes 4 nets in each partition, 16 for the
+block's four instances, and leaves the top's own database unchanged. The top
+with the ECO partition is SIGNOFF OPEN on two checks, each a tool row of the
+pending list:
+the sign-off's frozen check cannot judge the top, since its start would equal
+its final layout, and the goals on the size of the change rest on that
+check's figures. ``make eco-top-frozen`` stands in and shows the top's DEF
+equal to the frozen one and its GDS unchanged outside ``sbl_way``.
 
 Not checked
 -----------

@@ -56,3 +56,18 @@ release_1_0,sbl,detailed route,17.6,0.0,3.8,0,0,4373.3
 release_1_0,sbl,eco,17.6,0.0,13.9,,0,4478.3
 release_1_0,sbl,finish,17.6,0.0,13.9,,0,4478.3
 release_1_0,sbl,sign-off,49.5,0.0,13.8,,0,4478.3
+release_1_0_r2,sbl_way,placement,50.3,0.0,-12.0,,,1114.0
+release_1_0_r2,sbl_way,global route,40.7,0.0,-11.9,19,,1114.0
+release_1_0_r2,sbl_way,clock tree,41.7,0.0,7.8,,,1199.8
+release_1_0_r2,sbl_way,detailed route,56.8,0.0,11.3,0,0,1264.6
+release_1_0_r2,sbl_way,finish,56.7,0.0,11.3,,0,1264.6
+release_1_0_r2,sbl_way,sign-off,81.3,0.0,11.1,,0,1264.6
+release_1_0_r2,sbl,placement,-15.7,-15.7,-5.9,,,3741.6
+release_1_0_r2,sbl,global route,-2.7,-3.1,-5.6,18,,3741.6
+release_1_0_r2,sbl,clock tree,-63.0,-63.0,7.7,,,3911.0
+release_1_0_r2,sbl,detailed route,17.6,0.0,3.8,0,0,4373.3
+release_1_0_r2,sbl,eco,17.6,0.0,13.9,,0,4478.3
+release_1_0_r2,sbl,finish,17.6,0.0,13.9,,0,4478.3
+release_1_0_r2,sbl,sign-off,49.5,0.0,13.8,,0,4478.3
+release_1_0_r2,sbl_way_eco,eco,56.7,0.0,11.3,,0,1264.6
+release_1_0_r2,sbl_way_eco,sign-off,72.8,0.0,11.1,,0,1264.6

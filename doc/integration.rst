@@ -642,10 +642,9 @@ SHA-256 of the released ``manifest.sha256``                    ``3c54d68cc126f8f
 The ECO changes 0 cells and reroutes 4 nets in each partition, 16 for the
 block's four instances, and leaves the top's own database unchanged. The top
 with the ECO partition is SIGNOFF OPEN on two checks, each a tool row of the
-pending list:
-the sign-off's frozen check cannot judge the top, since its start would equal
-its final layout, and the goals on the size of the change rest on that
-check's figures. ``make eco-top-frozen`` stands in and shows the top's DEF
+pending list: the sign-off's frozen check cannot judge the top, since its
+start would equal its final layout, and the goals on the size of the change
+rest on that check's figures. ``make eco-top-frozen`` stands in and shows the top's DEF
 equal to the frozen one and its GDS unchanged outside ``sbl_way``.
 
 Not checked

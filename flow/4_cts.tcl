@@ -11,12 +11,15 @@ run_hook cts
 # An output whose net also feeds logic inside, such as the last flop of a
 # scan chain, gets a buffer that drives the port alone.
 set block [ord::get_db_block]
-foreach term [$block getBTerms] {
-  set net [$term getNet]
-  if {[$term getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] < 2} continue
-  insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$term getName]] \
-    -buffer_name port_buffer -net_name port_buffer
+proc buffer_shared_outputs {} {
+  foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] < 2} continue
+    insert_buffer -buffer_cell $::port_buffer -load_pins [get_ports [$term getName]] \
+      -buffer_name port_buffer -net_name port_buffer
+  }
 }
+buffer_shared_outputs
 
 # At the top, an input that reaches logic other than one buffer (lrn_valid
 # and the last scan input) gets a buffer of its own too. It is kept from
@@ -33,7 +36,7 @@ if {$level eq "sbl"} {
     foreach iterm $loads {
       lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
-    lappend input_buffers [insert_buffer -buffer_cell $port_buffer -load_pins [get_pins $pins] \
+    lappend input_buffers [insert_buffer -buffer_cell $input_port_buffer -load_pins [get_pins $pins] \
       -buffer_name input_buffer -net_name input_buffer]
   }
   if {[llength $input_buffers]} {
@@ -72,6 +75,16 @@ if {$level eq "sbl"} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+# The chains are stitched again now that each flop has its clock leaf, so
+# that a shift path runs between flops of one leaf wherever it can. A new
+# chain end that also feeds logic gets its port buffer here.
+set scan_stage cts
+source $flow_dir/scan_stitch.tcl
+buffer_shared_outputs
+
+# ----------------------------------------------------------------------------
 # Port budgets from the tree
 # ----------------------------------------------------------------------------
 # The constraints are read again once the tree stands, so that every port
@@ -85,7 +98,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 optimize_mirroring
 check_cell_placement

@@ -82,7 +82,7 @@ $$($(1)_DIR)/3_grt.inputs: $$($(1)_DIR)/2_place.inputs FORCE
 	  $$(wildcard $(HOOKS_DIR)/grt.tcl))
 
 $$($(1)_DIR)/4_cts.inputs: $$($(1)_DIR)/3_grt.inputs FORCE
-	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/4_cts.tcl flow/macro_clocks.tcl \
+	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/4_cts.tcl flow/macro_clocks.tcl flow/scan_stitch.tcl \
 	  $$(wildcard flow/$(1).clocks.tcl) $$(wildcard $(HOOKS_DIR)/cts.tcl))
 
 $$($(1)_DIR)/5_route.inputs: $$($(1)_DIR)/4_cts.inputs FORCE

@@ -153,6 +153,11 @@ set sram_lead_max   55.0
 # Timing repair after the tree
 # ----------------------------------------------------------------------------
 set port_buffer      BUFx4f_ASAP7_75t_R
+# The input buffers are kept from the repairs, which cannot size them. The
+# one on rst_n lies on the port-to-port path to lrn_ready, whose input
+# comes 180 um from the east pin with a slow edge, and an RVT buffer there
+# took 47 ps at the slow corner, so the inputs take the SLVT buffer.
+set input_port_buffer BUFx4f_ASAP7_75t_SL
 set setup_margin     5.0
 set hold_margin      8.0
 set eco_hold_margin  8.0

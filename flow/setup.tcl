@@ -56,6 +56,10 @@ foreach corner $corners {
 # Scan flops and clock gates are placed by the flow itself, never by repairs.
 set_dont_use $dont_use
 
+# Options of the hold repair beyond OpenROAD's own, which a stage's hook may
+# set (tools/hooks). With none, the repair runs as OpenROAD's.
+set hold_repair_options {}
+
 # ----------------------------------------------------------------------------
 # Stage procedures
 # ----------------------------------------------------------------------------

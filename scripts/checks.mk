@@ -11,9 +11,9 @@ ROUTED_TOP_DIR     ?= $(BUILD)/sbl
 ROUTED_WAY_LEF     ?= $(ROUTED_WAY_DIR)/views/sbl_way.lef
 SIGNOFF_REPORTS    ?= $(BUILD)/signoff
 SCAN_SHIFT_NETLIST ?= $(ROUTED_WAY_DIR)/6_finish.v
-SCAN_SHIFT_STITCH  ?= $(ROUTED_WAY_DIR)/logs/2_place.log
+SCAN_SHIFT_STITCH  ?= $(ROUTED_WAY_DIR)/logs/4_cts.log
 TOP_NETLIST        ?= $(ROUTED_TOP_DIR)/6_finish.v
-TOP_STITCH         ?= $(ROUTED_TOP_DIR)/logs/2_place.log
+TOP_STITCH         ?= $(ROUTED_TOP_DIR)/logs/4_cts.log
 WAY_DEF            ?= $(ROUTED_WAY_DIR)/final.def
 TOP_DEF            ?= $(ROUTED_TOP_DIR)/final.def
 IR_REPORT_WAY      ?= $(SIGNOFF_REPORTS)/sbl_way/report.json
@@ -31,6 +31,14 @@ FLOORPLAN_WAY = $(PYTHON) scripts/check_floorplan.py --level sbl_way --def $(WAY
 FLOORPLAN_TOP = $(PYTHON) scripts/check_floorplan.py --level sbl --def $(TOP_DEF) --lef $(ROUTED_WAY_LEF)
 SLVT_SHARE = $(PYTHON) scripts/slvt_share.py --way-netlist $(SCAN_SHIFT_NETLIST) --top-netlist $(TOP_NETLIST) \
   --limit $(SLVT_LIMIT_PCT) --work $(OWN_CHECK_DIR)/slvt_share
+# Hold buffers at most half of release 1.0's (1,570 in the partition and
+# 4,301 at the top, counted by the same script on the release 1.0 build).
+HOLD_LIMIT_WAY     ?= 785
+HOLD_LIMIT_TOP     ?= 2150
+HOLD_STAGES        ?= 1_floorplan 2_place 3_grt 4_cts 5_route 5_eco 6_finish
+HOLD_WAY_SYNTH     ?= $(BUILD)/sbl_way/synth/sbl_way.v
+HOLD_TOP           ?= yes
+HOLD_BUFFERS = mkdir -p $(OWN_CHECK_DIR) && $(PYTHON) scripts/cell_breakdown.py --stages $(HOLD_STAGES)
 IR_LEVEL_WAY       ?= sbl_way
 IR_LEVEL_TOP       ?= sbl
 IR_SUM = $(PYTHON) scripts/ir_sum.py --report $(IR_LEVEL_WAY) $(IR_REPORT_WAY) --report $(IR_LEVEL_TOP) $(IR_REPORT_TOP) \
@@ -38,7 +46,7 @@ IR_SUM = $(PYTHON) scripts/ir_sum.py --report $(IR_LEVEL_WAY) $(IR_REPORT_WAY) -
 
 .PHONY: scan-shift scan-shift-self-test scan-shift-top scan-shift-top-self-test \
   floorplan-routed floorplan-routed-self-test slvt-share slvt-share-self-test ir-sum ir-sum-self-test \
-  reset-4state reset-4state-self-test own-checks own-checks-self-test
+  reset-4state reset-4state-self-test own-checks own-checks-self-test hold-buffers hold-buffers-self-test
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -84,6 +92,25 @@ ir-sum-self-test:
 	$(IR_SUM) --self-test
 
 # ----------------------------------------------------------------------------
+# Hold buffers of each level against the target
+# ----------------------------------------------------------------------------
+# The folders are those of the routed layouts. The ECO's partition folder
+# holds only its final stage, so its count runs from the frozen synthesized
+# netlist to that stage, and the ECO leaves the top's database as it is
+# (make eco-top-frozen), so the top is not counted again.
+hold-buffers:
+	$(HOLD_BUFFERS) --level sbl_way --folder $(ROUTED_WAY_DIR) --synth $(HOLD_WAY_SYNTH) --max-hold $(HOLD_LIMIT_WAY) \
+	  --csv $(OWN_CHECK_DIR)/hold_buffers.sbl_way.csv
+	$(if $(HOLD_TOP),$(HOLD_BUFFERS) --level sbl --folder $(ROUTED_TOP_DIR) --max-hold $(HOLD_LIMIT_TOP) \
+	  --csv $(OWN_CHECK_DIR)/hold_buffers.sbl.csv)
+
+hold-buffers-self-test:
+	$(HOLD_BUFFERS) --level sbl_way --folder $(ROUTED_WAY_DIR) --synth $(HOLD_WAY_SYNTH) --max-hold $(HOLD_LIMIT_WAY) \
+	  --self-test --work $(OWN_CHECK_DIR)/hold_buffers
+	$(if $(HOLD_TOP),$(HOLD_BUFFERS) --level sbl --folder $(ROUTED_TOP_DIR) --max-hold $(HOLD_LIMIT_TOP) \
+	  --self-test --work $(OWN_CHECK_DIR)/hold_buffers)
+
+# ----------------------------------------------------------------------------
 # Control outputs after reset, four-state
 # ----------------------------------------------------------------------------
 reset-4state:
@@ -97,9 +124,9 @@ reset-4state-self-test:
 # ----------------------------------------------------------------------------
 # The quick checks go first. The two scan shift runs take about one and six
 # minutes on four threads.
-own-checks: floorplan-routed slvt-share ir-sum scan-shift scan-shift-top reset-4state
+own-checks: floorplan-routed slvt-share ir-sum hold-buffers scan-shift scan-shift-top reset-4state
 
-own-checks-self-test: floorplan-routed-self-test slvt-share-self-test ir-sum-self-test scan-shift-self-test \
+own-checks-self-test: floorplan-routed-self-test slvt-share-self-test ir-sum-self-test hold-buffers-self-test scan-shift-self-test \
   scan-shift-top-self-test reset-4state-self-test
 
 # ----------------------------------------------------------------------------
@@ -111,7 +138,7 @@ ECO_WAY_DIR ?= $(BUILD)/sbl_way_eco
 
 own-checks-eco: eco-top-frozen
 	$(MAKE) --no-print-directory own-checks ROUTED_WAY_DIR=$(ECO_WAY_DIR) OWN_CHECK_DIR=$(BUILD)/owncheck_eco \
-	  SCAN_SHIFT_STITCH=$(BUILD)/sbl_way/logs/2_place.log \
+	  SCAN_SHIFT_STITCH=$(BUILD)/sbl_way/logs/4_cts.log HOLD_STAGES=6_finish HOLD_TOP= \
 	  IR_REPORT_WAY=$(SIGNOFF_REPORTS)/sbl_way_eco/report.json IR_REPORT_TOP=$(SIGNOFF_REPORTS)/sbl_eco/report.json \
 	  IR_LEVEL_WAY=sbl_way=sbl_way_eco IR_LEVEL_TOP=sbl=sbl_eco \
 	  RESET_4STATE_RTL=$(BUILD)/eco/src/rtl

@@ -38,16 +38,61 @@ set_load 4.0 [all_outputs]
 # Boundary budgets
 # ------------------------------------------------------------------------
 # Every port meets a register on both sides. The top side takes 60% of the
-# period, and cfg_seed (tied at the top) is timed like the rest.
+# period, which sets every maximum delay.
+#
+# The minimum delays are derived from the top's side at the fast corner
+# (specification, "Partition minimum budgets"): an input's is the earliest
+# launch at its pin (the top register's clock lead on the partition's mean,
+# its clock-to-output and the inverter that the top puts behind it; the
+# repair buffers of the top are not counted), an output's is the partition's
+# hold uncertainty less the latest hold requirement of the top registers that
+# it feeds, with no wire counted; both less 10 ps of margin, in whole ps
+# toward the tighter side. cfg_seed is tied at the top in every instance and
+# never switches, so its minimum is its maximum.
 set outside [at_mean_arrival clk]
 
-set boundary_inputs [get_ports {rst_n srch_* acc_valid acc_write acc_bank* acc_row* acc_wdata* cfg_*}]
-set_input_delay  {*}$outside -min   0.0 $boundary_inputs
-set_input_delay  {*}$outside -max 565.0 $boundary_inputs
+set min_input_ps {
+  rst_n           22.0
+  srch_valid      37.0
+  srch_probe      38.0
+  srch_key*       19.0
+  acc_valid       20.0
+  acc_write       35.0
+  acc_bank*       38.0
+  acc_row*        28.0
+  acc_wdata*      19.0
+  cfg_epoch*      26.0
+  cfg_lease_limit* 27.0
+  cfg_seed*       565.0
+}
+set min_output_ps {
+  acc_done        -31.0
+  res_valid       -31.0
+  res_probe       -23.0
+  res_match       -23.0
+  res_expired     -23.0
+  res_static      -23.0
+  res_free        -23.0
+  res_bank*       -23.0
+  res_row*        -23.0
+  res_ecc_corr    -23.0
+  res_ecc_fail    -23.0
+  rd_valid        -31.0
+  rd_data*        -36.0
+  init_done       -31.0
+}
 
-set boundary_outputs [get_ports {acc_done res_* rd_* init_done}]
-set_output_delay {*}$outside -min   0.0 $boundary_outputs
+set boundary_inputs [get_ports [dict keys $min_input_ps]]
+set_input_delay  {*}$outside -max 565.0 $boundary_inputs
+dict for {ports delay} $min_input_ps {
+  set_input_delay {*}$outside -min $delay [get_ports $ports]
+}
+
+set boundary_outputs [get_ports [dict keys $min_output_ps]]
 set_output_delay {*}$outside -max 565.0 $boundary_outputs
+dict for {ports delay} $min_output_ps {
+  set_output_delay {*}$outside -min $delay [get_ports $ports]
+}
 
 # ------------------------------------------------------------------------
 # Scan

@@ -21,15 +21,60 @@ name = "shift"
 sdc  = ["constraints/sbl_way.shift.sdc"]
 
 # ----------------------------------------------------------------------------
-# Partition port budgets (60% of the period on the top's side)
+# Partition port budgets (60% of the period on the top's side; minimum
+# delays derived from the top's side, as in constraints/sbl_way.tcl)
 # ----------------------------------------------------------------------------
 [[timing.port]]
-name     = ["rst_n", "srch_*", "acc_valid", "acc_write", "acc_bank", "acc_row", "acc_wdata", "cfg_*"]
-input_ns = [0.0, 0.565]
+name     = ["rst_n"]
+input_ns = [0.022, 0.565]
 
 [[timing.port]]
-name      = ["acc_done", "res_*", "rd_*", "init_done"]
-output_ns = [0.0, 0.565]
+name     = ["srch_valid"]
+input_ns = [0.037, 0.565]
+
+[[timing.port]]
+name     = ["srch_probe", "acc_bank"]
+input_ns = [0.038, 0.565]
+
+[[timing.port]]
+name     = ["srch_key", "acc_wdata"]
+input_ns = [0.019, 0.565]
+
+[[timing.port]]
+name     = ["acc_valid"]
+input_ns = [0.020, 0.565]
+
+[[timing.port]]
+name     = ["acc_write"]
+input_ns = [0.035, 0.565]
+
+[[timing.port]]
+name     = ["acc_row"]
+input_ns = [0.028, 0.565]
+
+[[timing.port]]
+name     = ["cfg_epoch"]
+input_ns = [0.026, 0.565]
+
+[[timing.port]]
+name     = ["cfg_lease_limit"]
+input_ns = [0.027, 0.565]
+
+[[timing.port]]
+name     = ["cfg_seed"]
+input_ns = [0.565, 0.565]
+
+[[timing.port]]
+name      = ["acc_done", "res_valid", "rd_valid", "init_done"]
+output_ns = [-0.031, 0.565]
+
+[[timing.port]]
+name      = ["rd_data"]
+output_ns = [-0.036, 0.565]
+
+[[timing.port]]
+name      = ["res_*"]
+output_ns = [-0.023, 0.565]
 
 [[timing.port]]
 name      = ["scan_*"]
@@ -103,3 +148,12 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 6
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# At most release 1.0's figure (59.72 mW, run release_1_0_r2), with the same
+# workload activity.
+[[goal]]
+figure = "power_mw"
+max    = 59.72

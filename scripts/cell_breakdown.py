@@ -247,9 +247,9 @@ def scan_cone(removed, synth, pins, scan_out):
 # ----------------------------------------------------------------------------
 # Breakdown
 # ----------------------------------------------------------------------------
-def breakdown(build, level, stages, scan_out):
-    folder = os.path.join(build, level)
-    synth, pins = read_netlist(os.path.join(folder, "synth", f"{level}.v"), level)
+def breakdown(build, level, stages, scan_out, folder=None, synth_netlist=None):
+    folder = folder or os.path.join(build, level)
+    synth, pins = read_netlist(synth_netlist or os.path.join(folder, "synth", f"{level}.v"), level)
     layouts = [(stage, read_def(os.path.join(folder, f"{stage}.def"), level)) for stage in stages]
 
     columns = ["synthesis"] + stages
@@ -356,6 +356,68 @@ def write_csv(path, level, result):
             writer.writerow([level, label, int(counted)] + values + [sum(values)])
 
 
+# ----------------------------------------------------------------------------
+# Hold buffer target
+# ----------------------------------------------------------------------------
+def hold_buffers(result):
+    return sum(result["table"]["hold"].values())
+
+
+def hold_verdict(level, result, limit):
+    """PASS or FAIL line of the hold buffer target, and whether it passed."""
+    count = hold_buffers(result)
+    if count > limit:
+        return f"FAIL hold buffers of {level}: {count}, over the target of {limit}", False
+    return f"PASS hold buffers of {level}: {count}, target at most {limit}", True
+
+
+def spoil_with_hold_buffers(source, work, level, stages, extra):
+    """A copy of the level's stage files in which the last stage's DEF holds extra hold buffers."""
+    folder = os.path.join(work, level)
+    os.makedirs(os.path.join(folder, "synth"), exist_ok=True)
+    for name in [f"synth/{level}.v"] + [f"{stage}.{ext}" for stage in stages for ext in ("def", "figures")]:
+        target = os.path.join(folder, name)
+        if os.path.lexists(target):
+            os.remove(target)
+        if name != f"{stages[-1]}.def" and os.path.exists(os.path.join(source, name)):
+            os.symlink(os.path.abspath(os.path.join(source, name)), target)
+    with open(os.path.join(source, f"{stages[-1]}.def")) as handle:
+        text = handle.read()
+    match = re.search(r"^COMPONENTS (\d+) ;\n", text, re.M)
+    if not match:
+        raise InputError(f"{source}/{stages[-1]}.def: no COMPONENTS section")
+    added = "".join(f"    - hold{900000 + k} BUFx2_ASAP7_75t_R + PLACED ( 0 0 ) N ;\n" for k in range(extra))
+    text = (text[:match.start()] + f"COMPONENTS {int(match.group(1)) + extra} ;\n" + added
+            + text[match.end():])
+    with open(os.path.join(folder, f"{stages[-1]}.def"), "w") as handle:
+        handle.write(text)
+
+
+def self_test(args):
+    """The target must fail on a copy with hold buffers over it, and on a limit under the count."""
+    failures = []
+    result = breakdown(args.build, args.level, args.stages, args.scan_out, args.folder, args.synth)
+    count = hold_buffers(result)
+    line, passed = hold_verdict(args.level, result, count - 1)
+    print(f"self-test, limit one under the count: {line}")
+    if passed:
+        failures.append("a limit under the count passed")
+    extra = max(1, args.max_hold - count + 1)
+    source = args.folder or os.path.join(args.build, args.level)
+    spoil_with_hold_buffers(source, args.work, args.level, args.stages, extra)
+    synth = args.synth or os.path.join(source, "synth", f"{args.level}.v")
+    spoiled = breakdown(args.work, args.level, args.stages, args.scan_out, None, synth)
+    line, passed = hold_verdict(args.level, spoiled, args.max_hold)
+    print(f"self-test, {extra} hold buffers added to {args.stages[-1]}: {line}")
+    if passed or hold_buffers(spoiled) != count + extra:
+        failures.append("the copy with added hold buffers did not fail as it should")
+    for failure in failures:
+        print(f"FAIL self-test: {failure}")
+    if not failures:
+        print("PASS self-test: the hold buffer target fails on both bad inputs")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Cells added at each layout stage of a level, by kind.")
     parser.add_argument("--level", required=True)
@@ -363,16 +425,29 @@ def main():
     parser.add_argument("--stages", nargs="+", default=STAGES)
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--csv")
+    parser.add_argument("--max-hold", type=int, help="fail if the routed hold buffers exceed this count")
+    parser.add_argument("--self-test", action="store_true", help="check that the hold target fails on bad inputs")
+    parser.add_argument("--work", default="build/owncheck/hold_buffers")
+    parser.add_argument("--folder", help="stage files of the level (default BUILD/LEVEL)")
+    parser.add_argument("--synth", help="synthesized netlist (default FOLDER/synth/LEVEL.v)")
     args = parser.parse_args()
     signal.signal(signal.SIGPIPE, signal.SIG_DFL)
     try:
-        result = breakdown(args.build, args.level, args.stages, args.scan_out)
+        if args.self_test:
+            if args.max_hold is None:
+                raise InputError("--self-test needs --max-hold")
+            return self_test(args)
+        result = breakdown(args.build, args.level, args.stages, args.scan_out, args.folder, args.synth)
     except (InputError, OSError, UnicodeDecodeError) as error:
         print(f"cell_breakdown: {error}", file=sys.stderr)
         return 1
     show(args.level, args.build, result)
     if args.csv:
         write_csv(args.csv, args.level, result)
+    if args.max_hold is not None:
+        line, passed = hold_verdict(args.level, result, args.max_hold)
+        print(line)
+        return 0 if passed else 1
     return 0
 
 

@@ -864,3 +864,12 @@ sources.VSS = [
   ["M9", 348.680, 298.830],
 ]
 # --- end of generated feed points ---
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# At most release 1.0's figure (264.00 mW, run release_1_0_r2), with the same
+# workload activity.
+[[goal]]
+figure = "power_mw"
+max    = 264.00

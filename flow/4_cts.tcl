@@ -25,23 +25,7 @@ buffer_shared_outputs
 # and the last scan input) gets a buffer of its own too. It is kept from
 # the repairs, which would take it out again.
 if {$level eq "sbl"} {
-  set clock_ports [lmap clock [all_clocks] {get_name [get_property $clock sources]}]
-  set input_buffers {}
-  foreach term [$block getBTerms] {
-    set net [$term getNet]
-    if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$term getName] in $clock_ports} continue
-    set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-    set pins {}
-    foreach iterm $loads {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    lappend input_buffers [insert_buffer -buffer_cell $input_port_buffer -load_pins [get_pins $pins] \
-      -buffer_name input_buffer -net_name input_buffer]
-  }
-  if {[llength $input_buffers]} {
-    set_dont_touch $input_buffers
-  }
+  buffer_lone_inputs $input_port_buffer
 }
 
 # ----------------------------------------------------------------------------

@@ -35,6 +35,10 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
+
+# Inputs that still meet logic directly get their own buffer. In the
+# partition these are the ones that need no hold buffer, such as cfg_seed.
+buffer_lone_inputs $input_port_buffer
 detailed_placement
 check_cell_placement
 global_connect

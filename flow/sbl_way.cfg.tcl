@@ -106,6 +106,7 @@ set macro_clock_max_delays 8
 # Timing repair after the tree
 # ----------------------------------------------------------------------------
 set port_buffer      BUFx4f_ASAP7_75t_R
+set input_port_buffer BUFx2_ASAP7_75t_R
 set setup_margin     5.0
 set hold_margin      8.0
 set eco_hold_margin  8.0

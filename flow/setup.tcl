@@ -86,6 +86,30 @@ proc read_constraints {} {
   check_constraint_messages $text
 }
 
+# Every input that is not a clock and meets more than one buffer gets a
+# buffer of its own, kept from the repairs.
+proc buffer_lone_inputs {cell} {
+  set clock_ports [lmap clock [all_clocks] {get_name [get_property $clock sources]}]
+  set buffers {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$term getName] in $clock_ports} continue
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set pins {}
+    foreach iterm $loads {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    lappend buffers [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
+      -buffer_name input_buffer -net_name input_buffer]
+  }
+  if {[llength $buffers]} {
+    set_dont_touch $buffers
+  }
+  puts "input buffers: [llength $buffers] added"
+}
+
 proc write_stage {name} {
   write_verilog $::build/$name.v
   write_def $::build/$name.def

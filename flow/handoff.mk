@@ -152,7 +152,25 @@ $(HANDOFF_OUT)/manifest.sha256: $(HANDOFF_FILES)
 	@mv $@.part $@
 	@echo "hand-off: $(words $^) files in $(HANDOFF_OUT), listed in $@"
 
-handoff: $(HANDOFF_OUT)/manifest.sha256
+handoff: $(HANDOFF_OUT)/manifest.sha256 handoff-check
 
-.PHONY: handoff FORCE
+# ----------------------------------------------------------------------------
+# View check
+# ----------------------------------------------------------------------------
+# The abstract, both timing views and the netlist of each level against its
+# final DEF. The self-test writes its spoiled copies under the work folder
+# and reads the hand-off as it stands, so it never starts the hand-off.
+PYTHON                ?= python3
+HANDOFF_CHECK_WAY_DEF ?= $(HANDOFF_WAY_DIR)/final.def
+HANDOFF_CHECK_TOP_DEF ?= $(HANDOFF_TOP_DIR)/final.def
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff_views.py --handoff $(HANDOFF_OUT) \
+  --way-def $(HANDOFF_CHECK_WAY_DEF) --top-def $(HANDOFF_CHECK_TOP_DEF) --work $(HANDOFF_WORK)/view_check
+
+handoff-check: $(HANDOFF_OUT)/manifest.sha256
+	@$(HANDOFF_CHECK)
+
+handoff-check-self-test:
+	@$(HANDOFF_CHECK) --self-test
+
+.PHONY: handoff handoff-check handoff-check-self-test FORCE
 FORCE:

@@ -478,16 +478,26 @@ Budgets
 Every crossing between the top and a partition is register to register, and
 the top's side takes 60% of the period (Burdock-SBL specification, section
 13.1). The budgets of the partition are listed below. They count from its
-mean register arrival, and all minimum delays are 0 ps.
+mean register arrival. The minimum delays are derived from the top's side at
+the fast corner (specification, section "Partition minimum budgets"), and
+they are the same in both modes.
 
-=========================================================  ====  ================  ===========
-Ports                                                      Dir   Functional mode   Shift mode
-=========================================================  ====  ================  ===========
-``rst_n``, ``srch_*``, ``acc_*`` inputs, ``cfg_*``         in    565 ps            565 ps
-``acc_done``, ``res_*``, ``rd_*``, ``init_done``           out   565 ps            565 ps
-``scan_en``, ``scan_in[7:0]``                              in    565 ps            3.0 ns
-``scan_out[7:0]``                                          out   565 ps            3.0 ns
-=========================================================  ====  ================  ===========
+=========================================================  ====  =================  ===========  =======
+Ports                                                      Dir   Maximum, function  Shift mode   Minimum
+=========================================================  ====  =================  ===========  =======
+``rst_n``                                                  in    565 ps             565 ps       22 ps
+``srch_valid``, ``srch_probe``                             in    565 ps             565 ps       37 ps, 38 ps
+``srch_key``, ``acc_wdata``                                in    565 ps             565 ps       19 ps
+``acc_valid``, ``acc_write``                               in    565 ps             565 ps       20 ps, 35 ps
+``acc_bank``, ``acc_row``                                  in    565 ps             565 ps       38 ps, 28 ps
+``cfg_epoch``, ``cfg_lease_limit``                         in    565 ps             565 ps       26 ps, 27 ps
+``cfg_seed`` (tied at the top)                             in    565 ps             565 ps       565 ps
+``rd_data``                                                out   565 ps             565 ps       -36 ps
+``rd_valid``, ``acc_done``, ``res_valid``, ``init_done``   out   565 ps             565 ps       -31 ps
+other ``res_*``                                            out   565 ps             565 ps       -23 ps
+``scan_en``, ``scan_in[7:0]``                              in    565 ps             3.0 ns       0 ps
+``scan_out[7:0]``                                          out   565 ps             3.0 ns       0 ps
+=========================================================  ====  =================  ===========  =======
 
 Its inputs are driven by ``BUFx4_ASAP7_75t_R`` and its outputs carry 4 fF,
 with the clock margins and derates of section 4.2. Its figures are listed
@@ -589,6 +599,33 @@ How each view is made
   counts from (``-reference_pin``). The driving cells and loads of section
   4.2 stay in, and the files can be read without any script of the
   project's.
+
+Timing the block from its views
+-------------------------------
+
+The Liberty views hold the block's own arcs and port checks at each corner,
+with the clock tree delays inside, but no external delay, driver or load.
+They were written from constraints without ``set_driving_cell``, so an arc
+takes the slew that the chip's timing gives at the pin. The block was closed
+with the values below, and a chip that times it from these views must apply
+them, or values that ask less, at every port.
+
+=========================================  ==========================================================
+Item                                       Value the chip applies
+=========================================  ==========================================================
+Driver of every input, clocks too          ``BUFx4_ASAP7_75t_R`` or a stronger driver
+Load on every output                       at most 6 fF
+External delays of the top's ports         the maximum delays of section 4.1, minimum 0 ps, counted
+                                           from the mean register arrival in ``sbl_*.latency``
+Clock uncertainty and derates              those of section 4.2, on the chip's own paths to the pins
+Paths between ``clk`` and ``pclk``         bounded at 941 ps without clock latency, as in section 4.2
+=========================================  ==========================================================
+
+The partition's views serve the top in the same way. The top's side of each
+partition port meets the partition's budgets, including the minimum delays
+of the Burdock-SBL specification (section "Partition minimum budgets"), with
+``BUFx4_ASAP7_75t_R`` as the driver and 4 fF as the load in the partition's
+own closure.
 
 In run ``release_1_0_r2`` (commit ``358b258``) the target built the 22 files
 from the release build in about a quarter of a minute. The ECO partition's

@@ -9,12 +9,20 @@ run_hook cts
 # Output buffers
 # ----------------------------------------------------------------------------
 # An output whose net also feeds logic inside, such as the last flop of a
-# scan chain, gets a buffer that drives the port alone.
+# scan chain, gets a buffer that drives the port alone. So does an output
+# that a partition drives, such as the scan outputs of the partitions' chains.
 set block [ord::get_db_block]
 proc buffer_shared_outputs {} {
   foreach term [[ord::get_db_block] getBTerms] {
     set net [$term getNet]
-    if {[$term getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] < 2} continue
+    if {[$term getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    set from_block 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set from_block 1
+      }
+    }
+    if {[llength [$net getITerms]] < 2 && !$from_block} continue
     insert_buffer -buffer_cell $::port_buffer -load_pins [get_ports [$term getName]] \
       -buffer_name port_buffer -net_name port_buffer
   }

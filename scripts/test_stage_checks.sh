@@ -57,7 +57,7 @@ run_case unmatched "constraints that match nothing" \
 
 # outputs without a budget
 run_case unconstrained "timing setup" \
-  "$(spoiled_sdc unconstrained 's/get_ports {acc_done res_\* rd_\* init_done}/get_ports {acc_done rd_* init_done}/')" "$none"
+  "$(spoiled_sdc unconstrained '/^ *rd_data\* /d')" "$none"
 
 # banks of a pair laid over each other
 run_case macro_overlap "macro placement" "$sdc" "$(hook macro_overlap 'set bank_channel -10.0')"

@@ -15,9 +15,11 @@ of the hardened partition ``sbl_way`` with eight SRAM banks each. Its
 function, registers and resets are given in the Burdock-SBL specification and
 its ports in the Burdock-SBL interface specification.
 
-Both levels are signed off on their frozen layouts in run
-``release_1_0_r2``, the run of release 1.0 on commit ``358b258``, which built
-both levels, frozen and ECO, from an empty build folder. The block is handed
+Both levels are signed off on their frozen layouts in run ``release_1_1``,
+the run of release 1.1 on commit ``cfc5f6d``, which built both levels, frozen
+and ECO, from an empty build folder. Release 1.1 has the RTL and the ECO of
+release 1.0 (run ``release_1_0_r2``, commit ``358b258``), with fewer hold and
+repair buffers in its layouts and derived minimum budgets at the partition. The block is handed
 over with a metal-only ECO in the partition, after which static bindings
 ignore lease age. The ECO keeps the partition's outline and pins, and the
 top's own database is unchanged. Every figure below names the run that gave
@@ -34,11 +36,11 @@ Outline                             364 x 306.66 um                             
 Core clock ``clk``                  941 ps                                      specification
 APB clock ``pclk``                  10.0 ns, asynchronous to ``clk``            specification
 SRAM macros                         35                                          specification
-Signal pins                         533                                         run ``release_1_0_r2``
-Cells routed                        28,489 at the top, 8,648 in each partition  run ``release_1_0_r2``
-Sign-off setup, slow corner         +49.5 ps                                    run ``release_1_0_r2``
-Sign-off hold, fast corner          +13.8 ps                                    run ``release_1_0_r2``
-Power with the workload (estimate)  264.0 mW                                    run ``release_1_0_r2``
+Signal pins                         533                                         run ``release_1_1``
+Cells routed                        21,761 at the top, 7,663 in each partition  run ``release_1_1``
+Sign-off setup, slow corner         +42.9 ps                                    run ``release_1_1``
+Sign-off hold, fast corner          +8.8 ps                                     run ``release_1_1``
+Power with the workload (estimate)  263.5 mW                                    run ``release_1_1``
 ==================================  ==========================================  ==============================
 
 Outline and pins
@@ -169,9 +171,9 @@ limits and the measured drops are listed below.
 =====================  ======  ========  ==============================================
 Level                  Limit   Measured  Run
 =====================  ======  ========  ==============================================
-Partition ``sbl_way``  0.5%    0.33%     ``release_1_0_r2``
-Top ``sbl``            2.5%    2.13%     ``release_1_0_r2``
-Both levels added      3.0%    2.46%     ``release_1_0_r2``, ``make ir-sum``
+Partition ``sbl_way``  0.5%    0.29%     ``release_1_1``
+Top ``sbl``            2.5%    2.13%     ``release_1_1``
+Both levels added      3.0%    2.42%     ``release_1_1``, ``make ir-sum``
 =====================  ======  ========  ==============================================
 
 The whole 3% is allotted to the two levels, so no share of it is left to the
@@ -307,14 +309,14 @@ timing reads both levels together on the layout tool's extraction.
 ===================================  ===========  ===========  ========================================
 Check                                Setup (SS)   Hold (FF)    Run
 ===================================  ===========  ===========  ========================================
-Sign-off, both modes                 +49.5 ps     +13.8 ps     ``release_1_0_r2``
-Flat timing, both modes              +15.8 ps     +11.3 ps     ``release_1_0_r2``, ``make flat-timing``
+Sign-off, both modes                 +42.9 ps     +8.8 ps      ``release_1_1``
+Flat timing, both modes              +6.2 ps      +5.9 ps      ``release_1_1``, ``make flat-timing``
 ===================================  ===========  ===========  ========================================
 
 The worst flat setup path runs from ``rst_n`` to ``lrn_ready``, port to port
 across the north arm, because ``lrn_ready`` is gated by the reset. The worst
-flat hold paths end on a scan input inside each partition
-(``c6_word[116]``, +11.3 ps in all four instances).
+flat hold path runs from the input ``lrn_data[117]`` to the learn queue's
+input register (+5.9 ps).
 
 Clocks
 ======
@@ -348,13 +350,13 @@ that the port budgets count from.
 ================================================  ==========  ==========  ======================================
 Figure                                            SS          FF          Run
 ================================================  ==========  ==========  ======================================
-``clk`` at the top's registers                    311.8 ps    193.2 ps    sign-off of ``release_1_0_r2``
-``pclk`` at the top's registers                   167.1 ps    102.1 ps    sign-off of ``release_1_0_r2``
-Partitions' registers after the top's             +7.3 ps     +0.3 ps     finish stage of ``release_1_0_r2``
-Port skew at the top's sign-off                   8.7 ps                  sign-off of ``release_1_0_r2``
-Port registers of both levels from their mean     11.6 ps     9.5 ps      ``release_1_0_r2``, ``make flat-timing``
-Clock skew                                        17.1 ps                 sign-off of ``release_1_0_r2``
-Clock-pin slew (typical)                          33.0 ps                 sign-off of ``release_1_0_r2``
+``clk`` at the top's registers                    331.8 ps    206.6 ps    sign-off of ``release_1_1``
+``pclk`` at the top's registers                   205.4 ps    127.4 ps    sign-off of ``release_1_1``
+Partitions' registers after the top's             +0.1 ps     -6.3 ps     finish stage of ``release_1_1``
+Port skew at the top's sign-off                   8.1 ps                  sign-off of ``release_1_1``
+Port registers of both levels from their mean     9.6 ps      12.4 ps     ``release_1_1``, ``make flat-timing``
+Clock skew                                        15.9 ps                 sign-off of ``release_1_1``
+Clock-pin slew (typical)                          31.9 ps                 sign-off of ``release_1_1``
 ================================================  ==========  ==========  ======================================
 
 The limit of the specification on the port registers is 30 ps from their
@@ -419,8 +421,9 @@ All 64 chains from the top's pins  ``scan_in[63:0]``     94 to 215              
 =================================  ====================  ======================  =========================================
 
 Each chain ends on the ``scan_out`` bit of the same index, and none holds
-more than 250 flip-flops. Both checks ran on the layouts of run
-``release_1_0_r2``, frozen and ECO, and all 72 chains shifted without error.
+more than 250 flip-flops. The chains are stitched again by clock leaf after
+the clock tree. Both checks ran on the layouts of run ``release_1_1``, frozen
+and ECO, and all 72 chains shifted without error.
 
 ``scan_en`` selects the shift mode at 1 and the functional mode at 0, and it
 is also the test enable of the clock gates. The chip must hold it at 0 in
@@ -506,11 +509,11 @@ below.
 =========================================  ==================  ===========================
 Figure                                     Value               Run
 =========================================  ==================  ===========================
-Sign-off setup (SS), hold (FF)             +81.3 ps, +11.1 ps  ``release_1_0_r2``
-Mean register latency, SS and FF           190.9 ps, 112.8 ps  ``release_1_0_r2``, latency files
-Port skew                                  5.4 ps              ``release_1_0_r2``
-Static IR drop, limit 0.5%                 0.33%               ``release_1_0_r2``
-Power with the workload (estimate)         59.7 mW             ``release_1_0_r2``
+Sign-off setup (SS), hold (FF)             +82.6 ps, +9.7 ps   ``release_1_1``
+Mean register latency, SS and FF           209.2 ps, 122.2 ps  ``release_1_1``, latency files
+Port skew                                  6.3 ps              ``release_1_1``
+Static IR drop, limit 0.5%                 0.29%               ``release_1_1``
+Power with the workload (estimate)         59.6 mW             ``release_1_1``
 =========================================  ==================  ===========================
 
 The register latency is measured from the ``clk`` pin of the partition with
@@ -645,34 +648,34 @@ Estimates
 The SRAM macros have typical-only timing views, which the constraints derate
 by 10% at each corner. The figures that rest on them are estimates. These
 are the slack of paths into and out of the SRAMs, the bank clock lead at the
-fast corner (42.0 to 45.6 ps in the partition and 35.3 ps at the SRAMs of the
-top, finish stage of run ``release_1_0_r2``) and the planned SRAM delays of
+fast corner (38.8 to 50.6 ps in the partition and 43.3 ps at the SRAMs of the
+top, finish stage of run ``release_1_1``) and the planned SRAM delays of
 the Burdock-SBL specification, section 13.1.
 
 Power and IR drop rest on the stated power of the macros (4.0 mW a bank,
 2.5 mW for the VLAN table and 2.0 mW for each queue half, about 134.5 mW in
-all, Burdock-SBL specification, section 10). The 264.0 mW of the block and
-the 59.7 mW of a partition (run ``release_1_0_r2``) and the drop figures of
+all, Burdock-SBL specification, section 10). The 263.5 mW of the block and
+the 59.6 mW of a partition (run ``release_1_1``) and the drop figures of
 section 3.3 are therefore estimates. The drop analysis also draws the whole current of a partition or
 a macro at its centre line, where the real, spread-out load drops less.
 
 Figures of the ECO
 ------------------
 
-The figures of the ECO layouts, from run ``release_1_0_r2``, are listed
+The figures of the ECO layouts, from run ``release_1_1``, are listed
 below. The top's own layout is the frozen one.
 
 =============================================================  ====================================================================
 Figure                                                         Value
 =============================================================  ====================================================================
-ECO partition, sign-off setup (SS) and hold (FF)               +72.8 ps, +11.1 ps (SIGNOFF PASS)
-ECO partition, mean register latency, SS and FF                191.0 ps, 112.8 ps (latency files)
-Top with the ECO partition, sign-off setup (SS) and hold (FF)  +49.5 ps, +13.8 ps (SIGNOFF OPEN, see below)
-Top with the ECO partition, flat setup (SS) and hold (FF)      +17.5 ps, +11.3 ps
-Top with the ECO partition, port registers from their mean     11.6 ps (SS), 9.5 ps (FF)
+ECO partition, sign-off setup (SS) and hold (FF)               +65.5 ps, +9.7 ps (SIGNOFF PASS)
+ECO partition, mean register latency, SS and FF                209.2 ps, 122.2 ps (latency files)
+Top with the ECO partition, sign-off setup (SS) and hold (FF)  +42.9 ps, +8.8 ps (SIGNOFF OPEN, see below)
+Top with the ECO partition, flat setup (SS) and hold (FF)      +6.3 ps, +6.3 ps
+Top with the ECO partition, port registers from their mean     9.6 ps (SS), 12.4 ps (FF)
 Top, mean register latency in the hand-off latency files       271.7 ps (SS), 176.9 ps (FF)
-Static IR drop of each level and added, ECO layouts            0.33% and 2.13%, 2.46% (estimate)
-Power with the workload, ECO layouts (estimate)                59.7 mW a partition, 264.0 mW
+Static IR drop of each level and added, ECO layouts            0.29% and 2.13%, 2.42% (estimate)
+Power with the workload, ECO layouts (estimate)                59.6 mW a partition, 263.5 mW
 SHA-256 of the released ``manifest.sha256``                    ``3c54d68cc126f8f7cfd61da21db8883881b76db6410d7f3aeda66a2a37663f60``
 =============================================================  ====================================================================
 

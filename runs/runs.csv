@@ -71,3 +71,28 @@ release_1_0_r2,sbl,finish,17.6,0.0,13.9,,0,4478.3
 release_1_0_r2,sbl,sign-off,49.5,0.0,13.8,,0,4478.3
 release_1_0_r2,sbl_way_eco,eco,56.7,0.0,11.3,,0,1264.6
 release_1_0_r2,sbl_way_eco,sign-off,72.8,0.0,11.1,,0,1264.6
+release_1_1,sbl_way,placement,105.1,0.0,-11.1,,,1105.7
+release_1_1,sbl_way,global route,92.7,0.0,-11.0,29,,1105.7
+release_1_1,sbl_way,clock tree,25.3,0.0,8.4,,,1159.5
+release_1_1,sbl_way,detailed route,41.5,0.0,6.9,0,,1171.3
+release_1_1,sbl_way,eco,41.5,0.0,8.2,,,1171.5
+release_1_1,sbl_way,finish,41.4,0.0,8.2,,0,1171.5
+release_1_1,sbl_way,sign-off,82.6,0.0,9.7,,0,1171.5
+release_1_1,sbl,placement,-17.9,-17.9,-5.4,,,3745.4
+release_1_1,sbl,global route,-2.5,-3.1,-5.0,48,,3745.4
+release_1_1,sbl,clock tree,-60.7,-60.7,8.3,,,3843.0
+release_1_1,sbl,detailed route,6.6,0.0,-2.3,0,,3897.1
+release_1_1,sbl,eco,6.6,0.0,8.5,,,3899.3
+release_1_1,sbl,finish,6.6,0.0,8.5,,0,3899.3
+release_1_1,sbl,sign-off,42.9,0.0,8.8,,0,3899.3
+release_1_1,sbl_way_eco,eco,41.4,0.0,8.2,,0,1171.5
+release_1_1,sbl_way_eco,sign-off,65.5,0.0,9.7,,0,1171.5
+way_try1,sbl_way,finish,73.9,0.0,8.1,,0,1229.2
+way_try2,sbl_way,finish,48.6,0.0,8.1,,,
+way_try3,sbl_way,finish,40.3,0.0,8.1,,,
+way_try4,sbl_way,finish,41.4,0.0,8.2,,0,1171.5
+top_try1,sbl,finish,16.7,0.0,8.6,,3,3898.2
+top_try2,sbl,global route,-12.4,,5.6,0,,
+top_try3,sbl,finish,9.7,0.0,8.0,,0,
+top_try4,sbl,finish,11.2,0.0,8.3,,0,
+top_try5,sbl,finish,12.0,0.0,8.3,,0,

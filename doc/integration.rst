@@ -630,14 +630,18 @@ of the Burdock-SBL specification (section "Partition minimum budgets"), with
 ``BUFx4_ASAP7_75t_R`` as the driver and 4 fF as the load in the partition's
 own closure.
 
-In run ``release_1_0_r2`` (commit ``358b258``) the target built the 22 files
-from the release build in about a quarter of a minute. The ECO partition's
-abstract equals the frozen one byte for byte. A one-off comparison, whose
-script is not kept in the repository, found the abstract of each level equal
-to its routed DEF in outline and in the layer and shape of all pins (535 pins
-at the top, 492 in the partition), and each Liberty file holding the signal
-ports of its level and no others (533 and 490). The sign-off of either
+In run ``release_1_1`` (commit ``cfc5f6d``) the target built the 22 files
+from the release build in about a quarter of a minute and then ran
+``make handoff-check``. The ECO partition's abstract equals the frozen one
+byte for byte. The check found the abstract of each level equal to its
+routed DEF in outline and in the layer and shape of every pin (535 pins and
+667 shapes at the top, 492 and 538 in the partition), and each Liberty file
+and netlist holding the signal ports of its level and no others (533 and
+490), with the DEF's directions. Its self-test moved a pin rectangle,
+widened an outline, removed a Liberty pin, flipped a pin's direction and cut
+a Liberty file short, and the check failed on each. The sign-off of either
 level has not been run on the hand-off files.
+
 
 Estimates and open figures
 ==========================
@@ -673,10 +677,10 @@ ECO partition, mean register latency, SS and FF                209.2 ps, 122.2 p
 Top with the ECO partition, sign-off setup (SS) and hold (FF)  +42.9 ps, +8.8 ps (SIGNOFF OPEN, see below)
 Top with the ECO partition, flat setup (SS) and hold (FF)      +6.3 ps, +6.3 ps
 Top with the ECO partition, port registers from their mean     9.6 ps (SS), 12.4 ps (FF)
-Top, mean register latency in the hand-off latency files       271.7 ps (SS), 176.9 ps (FF)
+Top, mean register latency in the hand-off latency files       297.3 ps (SS), 193.0 ps (FF)
 Static IR drop of each level and added, ECO layouts            0.29% and 2.13%, 2.42% (estimate)
 Power with the workload, ECO layouts (estimate)                59.6 mW a partition, 263.5 mW
-SHA-256 of the released ``manifest.sha256``                    ``3c54d68cc126f8f7cfd61da21db8883881b76db6410d7f3aeda66a2a37663f60``
+SHA-256 of the released ``manifest.sha256``                    ``ab90ea46435c587fddec6659bacbc07db71c0de10e0a4780e07b077fbdcd34af``
 =============================================================  ====================================================================
 
 The ECO changes 0 cells and reroutes 4 nets in each partition, 16 for the

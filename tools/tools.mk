@@ -44,12 +44,12 @@ $(BUILD)/$(2)/synth/inputs.sha256: FORCE | $(3)
 	@mkdir -p $$(@D)
 	@{ $(SYNTH_RUN) --version; $(PYTHON) -c "$$$$DESIGN_FIELDS" $(DESIGNS)/$(2).json; \
 	   sha256sum tools/synth.tcl tools/tools.mk \
-	     constraints/$(1).func.sdc constraints/$(1).tcl $$(call design_files,$(2)); } > $$@.new
+	     constraints/$(1)$(FLOW_GRADE).func.sdc constraints/$(1).tcl $$(call design_files,$(2)); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BUILD)/$(2)/synth/$(1).v: $(BUILD)/$(2)/synth/inputs.sha256
 	rm -rf $$(@D)/stages $$(@D)/$(1).v $$(@D)/$(1).v.over $$(@D)/$(1).summary
-	cp constraints/$(1).func.sdc $$(@D)/$(1).sdc
+	cp constraints/$(1)$(FLOW_GRADE).func.sdc $$(@D)/$(1).sdc
 	cp constraints/$(1).tcl $$(@D)/$(1).tcl
 	RTL_FILES="$$(call design_files,$(2))" \
 	SYNTH_MACROS="$(SYNTH_MACROS_$(1))" \

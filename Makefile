@@ -1,6 +1,11 @@
 # ============================================================================
 # Makefile : build, test and sign-off of Burdock-SBL
 # ============================================================================
+# The layout is built to the faster speed grade's constraints (889 ps) and
+# signed off at both grades: constraints/LEVEL$(FLOW_GRADE).func.sdc is the
+# functional constraint file that synthesis and the layout read.
+FLOW_GRADE ?= _1125
+
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
@@ -23,16 +28,27 @@ CI_DIR  := $(BUILD)/ci
 # ----------------------------------------------------------------------------
 ci: function eco-function eco-directed eco-directed-self-test model-python sbl_way-place eq-sbl_way-synth eq-sbl_way-scan early floorplan-check
 
-# lock, design description, testbench, coverage and mutants at each level
+# lock, design description, testbench, coverage and mutants at each level;
+# at the 889 ps grade the lock, the design description and the testbench at
+# that period, and the lock of every ECO configuration
 function:
 	@mkdir -p $(CI_DIR)
 	$(SIGNOFF) run signoff/sbl_way.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/sbl_way.function
 	$(SIGNOFF) run signoff/sbl.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/sbl.function
+	$(SIGNOFF) run signoff/sbl_way_1125.toml --only lock,design,bench --out $(CI_DIR)/sbl_way_1125.function
+	$(SIGNOFF) run signoff/sbl_1125.toml --only lock,design,bench --out $(CI_DIR)/sbl_1125.function
+	$(SIGNOFF) run signoff/sbl_way_eco.toml --only lock --out $(CI_DIR)/sbl_way_eco.lock
+	$(SIGNOFF) run signoff/sbl_eco.toml --only lock --out $(CI_DIR)/sbl_eco.lock
+	$(SIGNOFF) run signoff/sbl_way_eco_1125.toml --only lock --out $(CI_DIR)/sbl_way_eco_1125.lock
+	$(SIGNOFF) run signoff/sbl_eco_1125.toml --only lock --out $(CI_DIR)/sbl_eco_1125.lock
 
-# constraints and taps before routing: the placed partition, the top's netlist
+# constraints and taps before routing at both speed grades: the placed
+# partition (built with the 889 ps constraints), the top's netlist
 early: sbl_way-place synth-sbl
 	$(SIGNOFF) run signoff/sbl_way.toml --early $(BUILD)/sbl_way/2_place.def --out $(CI_DIR)/sbl_way.early
+	$(SIGNOFF) run signoff/sbl_way_1125.toml --early $(BUILD)/sbl_way/2_place.def --out $(CI_DIR)/sbl_way_1125.early
 	$(SIGNOFF) run signoff/sbl.toml --early $(BUILD)/sbl/synth/sbl.v --out $(CI_DIR)/sbl.early
+	$(SIGNOFF) run signoff/sbl_1125.toml --early $(BUILD)/sbl/synth/sbl.v --out $(CI_DIR)/sbl_1125.early
 
 floorplan-check: sbl_way-floorplan-check sbl_way-stage-checks
 

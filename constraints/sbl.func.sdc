@@ -1,5 +1,5 @@
 # ============================================================================
-# sbl.func.sdc : top-level constraints, functional mode
+# sbl.func.sdc : top-level constraints, functional mode, 1.0625 GHz grade
 # ============================================================================
 
 set core_period 941.0

@@ -2,7 +2,8 @@
 # sbl.tcl : top-level clocks, derates, port budgets and crossings
 # ============================================================================
 # The mode files set core_period and scan_budget, and hold scan_en, before
-# they source this file.
+# they source this file. The two speed grades differ in core_period only
+# (941 ps and 889 ps); the shift file sets crossing_bound as well.
 
 source /opt/signoff/sdc.tcl
 
@@ -104,8 +105,11 @@ set_output_delay {*}$apb_outside  -max $scan_budget $pclk_scan_out
 # Each path into the other clock is bounded to one core period without clock
 # latency, which leaves the first synchronizer stage nearly a whole cycle to
 # settle. The clocks are asynchronous, so a hold check between them has no
-# meaning and is cut.
-set crossing_bound 941.0
+# meaning and is cut. In shift mode, where clk runs at the tester's period,
+# the shift file keeps the bound at the faster grade's core period.
+if {![info exists crossing_bound]} {
+  set crossing_bound $core_period
+}
 
 # The handshake request enters the core through an sbl_sync.
 set core_synchronizer [get_cells u_regs.u_sync_req.stage1*]

@@ -1,12 +1,12 @@
 # ============================================================================
-# sbl_way.func.sdc : partition constraints, functional mode
+# sbl_way.func.sdc : partition constraints, functional mode, 1.0625 GHz grade
 # ============================================================================
 
 set core_period 941.0
 
 # The scan ports carry no function in this mode and take the budget of the
 # other boundary ports.
-set scan_budget 565.0
+set scan_budget [expr {round(0.6 * $core_period)}]
 
 # Functional mode holds scan_en low, so the scan muxes pass functional data
 # and the clock gates follow their enables.

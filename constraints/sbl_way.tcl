@@ -2,7 +2,8 @@
 # sbl_way.tcl : partition clock, derates and port budgets
 # ============================================================================
 # The mode files set core_period and scan_budget, and hold scan_en, before
-# they source this file.
+# they source this file. The two speed grades differ in core_period only
+# (941 ps and 889 ps); every maximum budget below follows it.
 
 source /opt/signoff/sdc.tcl
 
@@ -38,7 +39,8 @@ set_load 4.0 [all_outputs]
 # Boundary budgets
 # ------------------------------------------------------------------------
 # Every port meets a register on both sides. The top side takes 60% of the
-# period, which sets every maximum delay.
+# period, which sets every maximum delay: 565 ps at 941 ps, 533 ps at 889 ps.
+# The shift file sets its own values for both grades.
 #
 # The minimum delays are derived from the top's side at the fast corner
 # (specification, "Partition minimum budgets"): an input's is the earliest
@@ -49,9 +51,17 @@ set_load 4.0 [all_outputs]
 # it feeds, with no wire counted; both less 10 ps of margin, in whole ps
 # toward the tighter side. cfg_seed is tied at the top in every instance and
 # never switches, so its minimum is its maximum.
+# The minimum budgets are the same at both speed grades: they rest on the
+# fast corner's hold, which the period does not change.
+if {![info exists top_side]} {
+  set top_side [expr {round(0.6 * $core_period)}]
+}
+if {![info exists seed_min]} {
+  set seed_min $top_side
+}
 set outside [at_mean_arrival clk]
 
-set min_input_ps {
+set min_input_ps [subst {
   rst_n           22.0
   srch_valid      37.0
   srch_probe      38.0
@@ -63,8 +73,8 @@ set min_input_ps {
   acc_wdata*      19.0
   cfg_epoch*      26.0
   cfg_lease_limit* 27.0
-  cfg_seed*       565.0
-}
+  cfg_seed*       $seed_min
+}]
 set min_output_ps {
   acc_done        -31.0
   res_valid       -31.0
@@ -83,13 +93,13 @@ set min_output_ps {
 }
 
 set boundary_inputs [get_ports [dict keys $min_input_ps]]
-set_input_delay  {*}$outside -max 565.0 $boundary_inputs
+set_input_delay  {*}$outside -max $top_side $boundary_inputs
 dict for {ports delay} $min_input_ps {
   set_input_delay {*}$outside -min $delay [get_ports $ports]
 }
 
 set boundary_outputs [get_ports [dict keys $min_output_ps]]
-set_output_delay {*}$outside -max 565.0 $boundary_outputs
+set_output_delay {*}$outside -max $top_side $boundary_outputs
 dict for {ports delay} $min_output_ps {
   set_output_delay {*}$outside -min $delay [get_ports $ports]
 }

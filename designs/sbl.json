@@ -89,7 +89,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/sbl.func.sdc"
+      "constraints/sbl_1125.func.sdc"
     ]
   },
   "goal": null,

@@ -56,7 +56,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/sbl_way.func.sdc"
+      "constraints/sbl_way_1125.func.sdc"
     ]
   },
   "goal": null,

@@ -34,12 +34,14 @@ HANDOFF_WAY_INPUTS := $(HANDOFF_WAY_DIR)/final.gds $(HANDOFF_WAY_DIR)/6_finish.o
   $(HANDOFF_WAY_DIR)/6_finish.spef $(HANDOFF_WAY_DIR)/views/sbl_way.lef \
   $(foreach corner,slow fast,$(HANDOFF_WAY_DIR)/views/sbl_way_$(corner).lib \
                              $(HANDOFF_WAY_DIR)/views/sbl_way_$(corner).latency) \
-  constraints/sbl_way.func.sdc constraints/sbl_way.shift.sdc constraints/sbl_way.tcl flow/sbl_way.cfg.tcl \
+  constraints/sbl_way.func.sdc constraints/sbl_way_1125.func.sdc constraints/sbl_way.shift.sdc \
+  constraints/sbl_way.tcl flow/sbl_way.cfg.tcl \
   $(HANDOFF_SCRIPTS)
 
 HANDOFF_TOP_INPUTS := $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_DIR)/6_finish.odb $(HANDOFF_TOP_DIR)/6_finish.v \
   $(HANDOFF_TOP_DIR)/6_finish.spef \
-  constraints/sbl.func.sdc constraints/sbl.shift.sdc constraints/sbl.tcl flow/sbl.cfg.tcl \
+  constraints/sbl.func.sdc constraints/sbl_1125.func.sdc constraints/sbl.shift.sdc constraints/sbl.tcl \
+  flow/sbl.cfg.tcl \
   $(HANDOFF_SCRIPTS)
 
 define hash_handoff_inputs
@@ -116,10 +118,12 @@ $(TOP_HANDOFF)/sbl.lef: $(TOP_HANDOFF)/sbl_slow.lib
 	@test -s $@ || { echo "hand-off: no abstract in $@"; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Constraints of each mode
+# Constraints of each mode and speed grade
 # ----------------------------------------------------------------------------
 # Written from a session on the routed database, so that they carry the
-# propagated clocks and the register that each port budget counts from.
+# propagated clocks and the register that each port budget counts from. The
+# functional mode has a file for each grade (LEVEL.func.sdc at 941 ps,
+# LEVEL_1125.func.sdc at 889 ps), shift one for both.
 handoff_dir_sbl_way = $(HANDOFF_WAY_DIR)
 handoff_dir_sbl     = $(HANDOFF_TOP_DIR)
 handoff_out_sbl_way = $(WAY_HANDOFF)
@@ -128,24 +132,25 @@ handoff_blocks_sbl  = $(WAY_HANDOFF)/sbl_way.lef $(WAY_HANDOFF)/sbl_way_slow.lib
                       $(WAY_HANDOFF)/sbl_way_slow.latency $(WAY_HANDOFF)/sbl_way_fast.latency
 
 define handoff_sdc
-$(handoff_out_$(1))/$(1).$(2).sdc: $(HANDOFF_WORK)/$(1).inputs $(handoff_blocks_$(1))
+$(handoff_out_$(1))/$(2).sdc: $(HANDOFF_WORK)/$(1).inputs $(handoff_blocks_$(1))
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
-	@echo "hand-off constraints $(1) $(2)"
+	@echo "hand-off constraints $(2)"
 	@LEVEL=$(1) FLOW_DIR=flow BUILD_DIR=$(handoff_dir_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
-	  WAY_VIEWS=$(WAY_HANDOFF) SDC_FILE=constraints/$(1).$(2).sdc HANDOFF_SDC=$$@.part \
-	  $(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_LOGS)/$(1).sdc.$(2).log 2>&1 \
-	  || { tail -n 30 $(HANDOFF_LOGS)/$(1).sdc.$(2).log; rm -f $$@.part; exit 1; }
+	  WAY_VIEWS=$(WAY_HANDOFF) SDC_FILE=constraints/$(2).sdc HANDOFF_SDC=$$@.part \
+	  $(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_LOGS)/$(2).sdc.log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_LOGS)/$(2).sdc.log; rm -f $$@.part; exit 1; }
 	@mv $$@.part $$@
 endef
 
-$(foreach level,sbl_way sbl,$(foreach mode,func shift,$(eval $(call handoff_sdc,$(level),$(mode)))))
+$(foreach level,sbl_way sbl,$(foreach name,.func _1125.func .shift,\
+  $(eval $(call handoff_sdc,$(level),$(level)$(name)))))
 
 # ----------------------------------------------------------------------------
 # Manifest
 # ----------------------------------------------------------------------------
 HANDOFF_FILES := $(foreach level,sbl_way sbl,\
   $(addprefix $(HANDOFF_OUT)/$(level)/$(level),.gds .lef _slow.lib _fast.lib _slow.latency _fast.latency .v \
-    _slow.spef _fast.spef .func.sdc .shift.sdc))
+    _slow.spef _fast.spef .func.sdc _1125.func.sdc .shift.sdc))
 
 $(HANDOFF_OUT)/manifest.sha256: $(HANDOFF_FILES)
 	@cd $(HANDOFF_OUT) && sha256sum $(patsubst $(HANDOFF_OUT)/%,%,$^) > manifest.sha256.part

@@ -18,22 +18,31 @@ FLAT_TOP_NETLIST ?= $(BUILD)/sbl/6_finish.v
 FLAT_TOP_SPEF    ?= $(BUILD)/sbl/6_finish.spef
 FLAT_WAY_NETLIST ?= $(BUILD)/sbl_way/6_finish.v
 FLAT_WAY_SPEF    ?= $(BUILD)/sbl_way/6_finish.spef
+FLAT_GRADE       ?=
 FLAT_JOBS        ?= 2
 FLAT_THREADS     ?= 4
 
 FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --session "$(PNR_RUN)" --platform $(PLATFORM_DIR) \
   --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
   --way-netlist $(FLAT_WAY_NETLIST) --way-spef $(FLAT_WAY_SPEF) \
-  --jobs $(FLAT_JOBS) --threads $(FLAT_THREADS)
+  --grade "$(FLAT_GRADE)" --jobs $(FLAT_JOBS) --threads $(FLAT_THREADS)
 
-.PHONY: flat-timing flat-timing-self-test
+.PHONY: flat-timing flat-timing-grade flat-timing-self-test
 
 # ----------------------------------------------------------------------------
-# Both levels flat, each mode and corner
+# Both levels flat, each mode and corner, at both speed grades
 # ----------------------------------------------------------------------------
 # The routed views are not prerequisites, so that the check never starts the
-# layout. A missing netlist or SPEF fails it.
+# layout. A missing netlist or SPEF fails it. The 941 ps grade writes to
+# FLAT_DIR, the 889 ps grade to FLAT_DIR_1125; both run, and either failing
+# fails the target.
 flat-timing:
+	@status=0; \
+	$(MAKE) --no-print-directory flat-timing-grade FLAT_GRADE= || status=1; \
+	$(MAKE) --no-print-directory flat-timing-grade FLAT_GRADE=_1125 FLAT_DIR=$(FLAT_DIR)_1125 || status=1; \
+	exit $$status
+
+flat-timing-grade:
 	$(FLAT_TIMING) --work $(FLAT_DIR)
 
 flat-timing-self-test:

@@ -263,7 +263,10 @@ def missing_inputs(args):
 
 
 def mode_sdc(args, mode):
-    return os.path.join(args.sdc_dir, f"sbl.{mode}.sdc")
+    """The mode's constraints at the speed grade: the functional mode has a
+    file for each grade (sbl.func.sdc, sbl_1125.func.sdc), shift one for both."""
+    level = f"sbl{args.grade}" if mode == "func" else "sbl"
+    return os.path.join(args.sdc_dir, f"{level}.{mode}.sdc")
 
 
 # ----------------------------------------------------------------------------
@@ -368,6 +371,7 @@ def run_check(args):
     lines = summary_lines(results, args.skew_limit)
     inputs = [f"top netlist {args.top_netlist}", f"top SPEF {args.top_spef}",
               f"partition netlist {args.way_netlist}", f"partition SPEF {args.way_spef}"]
+    inputs += [f"{mode} constraints {mode_sdc(args, mode)}" for mode in args.modes]
     with open(os.path.join(args.work, "flat_timing.txt"), "w") as handle:
         handle.write("\n".join(["Inputs:"] + ["  " + line for line in inputs] + [""] + lines) + "\n")
     print("\n".join(lines))
@@ -400,9 +404,9 @@ def judge_text(text, path, mode, corner, skew_limit):
 def tightened_sdc(args, folder, scale):
     os.makedirs(folder, exist_ok=True)
     for name in os.listdir(args.sdc_dir):
-        if name.startswith("sbl.") and (name.endswith(".sdc") or name.endswith(".tcl")):
+        if (name.startswith("sbl.") or name.startswith("sbl_1125.")) and (name.endswith(".sdc") or name.endswith(".tcl")):
             shutil.copy(os.path.join(args.sdc_dir, name), folder)
-    path = os.path.join(folder, "sbl.func.sdc")
+    path = os.path.join(folder, os.path.basename(mode_sdc(args, "func")))
     text = open(path).read()
     match = re.search(r"^set core_period ([\d.]+)", text, re.M)
     if not match:
@@ -520,6 +524,8 @@ def main():
     parser.add_argument("--way-netlist", required=True)
     parser.add_argument("--way-spef", required=True)
     parser.add_argument("--sdc-dir", default=os.path.join(ROOT, "constraints"))
+    parser.add_argument("--grade", default="", choices=["", "_1125"],
+                        help="speed grade of the functional constraints: '' for 941 ps, _1125 for 889 ps")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--work", required=True)

@@ -15,12 +15,14 @@ include scripts/eco.mk
 include flow/handoff.mk
 
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
 RECORD  ?= --record
 PYTHON  ?= python3
 LEVELS  := sbl_way sbl
 CI_DIR  := $(BUILD)/ci
 
 .PHONY: ci function signoff-frozen signoff-eco early floorplan-check model model-python model-murphi signoff signoff-sbl_way signoff-sbl \
+        signoff-sbl_way_1125 signoff-sbl_1125 \
         bump-sources bump-sources-self-test
 
 # ----------------------------------------------------------------------------
@@ -70,32 +72,43 @@ model-murphi:
 # The partition goes first: the top reads its routed views and GDS. The
 # frozen design is signed off before its ECO, which starts from the frozen
 # routed partition.
+# Both speed grades are signed off on each build. The own checks and flat
+# timing follow the sign-off runs, whose reports they read.
 signoff: signoff-frozen signoff-eco
 
-signoff-frozen: signoff-sbl_way signoff-sbl own-checks flat-timing
+signoff-frozen: signoff-sbl_way signoff-sbl signoff-sbl_way_1125 signoff-sbl_1125
+	$(MAKE) --no-print-directory own-checks flat-timing
 
-signoff-eco: eco-directed signoff-sbl_way_eco signoff-sbl_eco eq-sbl_way_eco own-checks-eco flat-timing-eco
+signoff-eco: eco-directed signoff-sbl_way_eco signoff-sbl_eco signoff-sbl_way_eco_1125 signoff-sbl_eco_1125 eq-sbl_way_eco
+	$(MAKE) --no-print-directory own-checks-eco flat-timing-eco
 
 
 # The release bars on the same build, after make signoff has recorded the
 # figures that they are compared with. The sign-off command refuses a
 # release run that also records.
-RELEASE_CONFIGS := sbl_way sbl sbl_way_eco sbl_eco
+RELEASE_CONFIGS := sbl_way sbl sbl_way_eco sbl_eco sbl_way_1125 sbl_1125 sbl_way_eco_1125 sbl_eco_1125
 
-release:
-	@status=0; for config in $(RELEASE_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml -j 8 --release --out $(BUILD)/release/$$config || status=1; \
-	done; exit $$status
+release: $(addprefix release-,$(RELEASE_CONFIGS))
 
-.PHONY: release
+$(addprefix release-,$(RELEASE_CONFIGS)): release-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/$*
+
+.PHONY: release $(addprefix release-,$(RELEASE_CONFIGS))
 
 signoff-sbl_way: sbl_way-gds sbl_way-views
-	$(SIGNOFF) run signoff/sbl_way.toml -j 8 $(RECORD)
+	$(SIGNOFF) run signoff/sbl_way.toml -j $(SIGNOFF_JOBS) $(RECORD)
+
+signoff-sbl_way_1125: sbl_way-gds sbl_way-views
+	$(SIGNOFF) run signoff/sbl_way_1125.toml -j $(SIGNOFF_JOBS) $(RECORD)
 
 # The top's feed points in its configuration must match the routed straps.
 signoff-sbl: signoff-sbl_way sbl-gds
 	$(PYTHON) scripts/bump_sources.py --check --def $(BUILD)/sbl/final.def
-	$(SIGNOFF) run signoff/sbl.toml -j 8 $(RECORD)
+	$(SIGNOFF) run signoff/sbl.toml -j $(SIGNOFF_JOBS) $(RECORD)
+
+signoff-sbl_1125: signoff-sbl_way_1125 sbl-gds
+	$(PYTHON) scripts/bump_sources.py --check --def $(BUILD)/sbl/final.def --config signoff/sbl_1125.toml
+	$(SIGNOFF) run signoff/sbl_1125.toml -j $(SIGNOFF_JOBS) $(RECORD)
 
 bump-sources: sbl-gds
 	$(PYTHON) scripts/bump_sources.py --def $(BUILD)/sbl/final.def

@@ -18,6 +18,8 @@ WAY_DEF            ?= $(ROUTED_WAY_DIR)/final.def
 TOP_DEF            ?= $(ROUTED_TOP_DIR)/final.def
 IR_REPORT_WAY      ?= $(SIGNOFF_REPORTS)/sbl_way/report.json
 IR_REPORT_TOP      ?= $(SIGNOFF_REPORTS)/sbl/report.json
+IR_REPORT_WAY_1125 ?= $(SIGNOFF_REPORTS)/sbl_way_1125/report.json
+IR_REPORT_TOP_1125 ?= $(SIGNOFF_REPORTS)/sbl_1125/report.json
 SLVT_LIMIT_PCT     ?= 32
 IR_LIMIT_PCT       ?= 3.0
 RESET_4STATE_RTL   ?= rtl
@@ -41,12 +43,18 @@ HOLD_TOP           ?= yes
 HOLD_BUFFERS = mkdir -p $(OWN_CHECK_DIR) && $(PYTHON) scripts/cell_breakdown.py --stages $(HOLD_STAGES)
 IR_LEVEL_WAY       ?= sbl_way
 IR_LEVEL_TOP       ?= sbl
+IR_LEVEL_WAY_1125  ?= sbl_way=sbl_way_1125
+IR_LEVEL_TOP_1125  ?= sbl=sbl_1125
 IR_SUM = $(PYTHON) scripts/ir_sum.py --report $(IR_LEVEL_WAY) $(IR_REPORT_WAY) --report $(IR_LEVEL_TOP) $(IR_REPORT_TOP) \
   --limit $(IR_LIMIT_PCT) --work $(OWN_CHECK_DIR)/ir_sum
+IR_SUM_1125 = $(PYTHON) scripts/ir_sum.py --report $(IR_LEVEL_WAY_1125) $(IR_REPORT_WAY_1125) \
+  --report $(IR_LEVEL_TOP_1125) $(IR_REPORT_TOP_1125) --limit $(IR_LIMIT_PCT) --work $(OWN_CHECK_DIR)/ir_sum_1125
+RESET_GRADE_RTL    ?= rtl
 
 .PHONY: scan-shift scan-shift-self-test scan-shift-top scan-shift-top-self-test \
   floorplan-routed floorplan-routed-self-test slvt-share slvt-share-self-test ir-sum ir-sum-self-test \
-  reset-4state reset-4state-self-test own-checks own-checks-self-test hold-buffers hold-buffers-self-test
+  reset-4state reset-4state-self-test own-checks own-checks-self-test hold-buffers hold-buffers-self-test \
+  ir-sum-1125 reset-grade reset-grade-self-test
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -91,6 +99,10 @@ ir-sum:
 ir-sum-self-test:
 	$(IR_SUM) --self-test
 
+# The same sum on the sign-off of the 889 ps grade, whose macros draw more
+ir-sum-1125:
+	$(IR_SUM_1125)
+
 # ----------------------------------------------------------------------------
 # Hold buffers of each level against the target
 # ----------------------------------------------------------------------------
@@ -120,14 +132,23 @@ reset-4state-self-test:
 	RESET_4STATE_WORK=$(abspath $(OWN_CHECK_DIR))/reset_4state scripts/reset_4state.sh --self-test
 
 # ----------------------------------------------------------------------------
+# Resets at their minimum length at both speed grades
+# ----------------------------------------------------------------------------
+reset-grade:
+	RESET_GRADE_WORK=$(abspath $(OWN_CHECK_DIR))/reset_grade RESET_GRADE_RTL=$(RESET_GRADE_RTL) scripts/reset_grade.sh
+
+reset-grade-self-test:
+	RESET_GRADE_WORK=$(abspath $(OWN_CHECK_DIR))/reset_grade scripts/reset_grade.sh --self-test
+
+# ----------------------------------------------------------------------------
 # All own checks
 # ----------------------------------------------------------------------------
 # The quick checks go first. The two scan shift runs take about one and six
 # minutes on four threads.
-own-checks: floorplan-routed slvt-share ir-sum hold-buffers scan-shift scan-shift-top reset-4state
+own-checks: floorplan-routed slvt-share ir-sum ir-sum-1125 hold-buffers scan-shift scan-shift-top reset-4state reset-grade
 
 own-checks-self-test: floorplan-routed-self-test slvt-share-self-test ir-sum-self-test hold-buffers-self-test scan-shift-self-test \
-  scan-shift-top-self-test reset-4state-self-test
+  scan-shift-top-self-test reset-4state-self-test reset-grade-self-test
 
 # ----------------------------------------------------------------------------
 # The same checks on the ECO layouts
@@ -141,7 +162,10 @@ own-checks-eco: eco-top-frozen
 	  SCAN_SHIFT_STITCH=$(BUILD)/sbl_way/logs/4_cts.log HOLD_STAGES=6_finish HOLD_TOP= \
 	  IR_REPORT_WAY=$(SIGNOFF_REPORTS)/sbl_way_eco/report.json IR_REPORT_TOP=$(SIGNOFF_REPORTS)/sbl_eco/report.json \
 	  IR_LEVEL_WAY=sbl_way=sbl_way_eco IR_LEVEL_TOP=sbl=sbl_eco \
-	  RESET_4STATE_RTL=$(BUILD)/eco/src/rtl
+	  IR_REPORT_WAY_1125=$(SIGNOFF_REPORTS)/sbl_way_eco_1125/report.json \
+	  IR_REPORT_TOP_1125=$(SIGNOFF_REPORTS)/sbl_eco_1125/report.json \
+	  IR_LEVEL_WAY_1125=sbl_way=sbl_way_eco_1125 IR_LEVEL_TOP_1125=sbl=sbl_eco_1125 \
+	  RESET_4STATE_RTL=$(BUILD)/eco/src/rtl RESET_GRADE_RTL=$(BUILD)/eco/src/rtl
 
 # The sign-off's frozen check refuses a start that equals the final layout,
 # which the top's is, since the ECO leaves it alone. This check stands in:

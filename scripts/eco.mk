@@ -24,7 +24,8 @@ ECO_WAY_DB      ?= $(BUILD)/sbl_way_eco/6_finish.odb
 ECO_WAY_NETLIST ?= $(BUILD)/sbl_way_eco/6_finish.v
 ECO_FEED_DEF    ?= $(BUILD)/sbl/final.def
 
-.PHONY: eco-sources eco-function signoff-sbl_way_eco signoff-sbl_eco bump-sources-eco
+.PHONY: eco-sources eco-function signoff-sbl_way_eco signoff-sbl_eco signoff-sbl_way_eco_1125 signoff-sbl_eco_1125 \
+  bump-sources-eco
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -77,12 +78,20 @@ eco-function: eco-sources
 # Sign-off
 # ----------------------------------------------------------------------------
 signoff-sbl_way_eco: eco-sources synth-sbl_way_eco sbl_way_eco-gds sbl_way_eco-views
-	$(SIGNOFF) run signoff/sbl_way_eco.toml -j 8 $(RECORD)
+	$(SIGNOFF) run signoff/sbl_way_eco.toml -j $(SIGNOFF_JOBS) $(RECORD)
 
 # The top's feed points are those of the frozen top, from the same DEF.
 signoff-sbl_eco: signoff-sbl_way_eco sbl_eco-gds
 	$(PYTHON) scripts/bump_sources.py --check --def $(ECO_FEED_DEF) --config signoff/sbl_eco.toml
-	$(SIGNOFF) run signoff/sbl_eco.toml -j 8 $(RECORD)
+	$(SIGNOFF) run signoff/sbl_eco.toml -j $(SIGNOFF_JOBS) $(RECORD)
+
+# The same builds at the 889 ps grade
+signoff-sbl_way_eco_1125: eco-sources synth-sbl_way_eco sbl_way_eco-gds sbl_way_eco-views
+	$(SIGNOFF) run signoff/sbl_way_eco_1125.toml -j $(SIGNOFF_JOBS) $(RECORD)
+
+signoff-sbl_eco_1125: signoff-sbl_way_eco_1125 sbl_eco-gds
+	$(PYTHON) scripts/bump_sources.py --check --def $(ECO_FEED_DEF) --config signoff/sbl_eco_1125.toml
+	$(SIGNOFF) run signoff/sbl_eco_1125.toml -j $(SIGNOFF_JOBS) $(RECORD)
 
 bump-sources-eco:
 	$(PYTHON) scripts/bump_sources.py --def $(ECO_FEED_DEF) --config signoff/sbl_eco.toml

@@ -55,8 +55,10 @@ way_list "$frozen_rtl" "$work/way.frozen.f"
 way_list "$eco_src/rtl" "$work/way.eco.f"
 top_list "$root/rtl" "$work/top.frozen.f"
 top_list "$eco_src/rtl" "$work/top.eco.f"
+cp "$work/top.frozen.f" "$work/top.frozen.889.f"
+cp "$work/top.eco.f" "$work/top.eco.889.f"
 
-# The four runs go side by side.
+# The runs go side by side, the top's at both speed grades.
 run() {  # NAME TOP PLUSARG...
   name=$1
   top=$2
@@ -69,11 +71,13 @@ if [ "$self_test" = "--self-test" ]; then
   runs="way.frozen"
   run way.frozen sbl_way_tb +test=static +seed=12
 else
-  runs="way.frozen way.eco top.frozen top.eco"
+  runs="way.frozen way.eco top.frozen top.eco top.frozen.889 top.eco.889"
   run way.frozen sbl_way_tb +test=static +seed=12 &
   run way.eco sbl_way_tb +test=static +seed=12 &
   run top.frozen sbl_tb +test=static +seed=13 +period_ns=0.941 &
   run top.eco sbl_tb +test=static +seed=13 +period_ns=0.941 &
+  run top.frozen.889 sbl_tb +test=static +seed=13 +period_ns=0.889 &
+  run top.eco.889 sbl_tb +test=static +seed=13 +period_ns=0.889 &
   wait
 fi
 
@@ -85,7 +89,7 @@ failures=0
     verdict=$(grep '^BENCH \(PASS\|FAIL\)' "$work/$name.log" | tail -n 1)
     first=$(grep -m 1 '^BENCH ERROR' "$work/$name.log" | cut -c1-110)
     case $name in
-      *.frozen) expected=FAIL ;;
+      *.frozen|*.frozen.889) expected=FAIL ;;
       *) expected=PASS ;;
     esac
     ok=no

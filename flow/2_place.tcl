@@ -11,6 +11,9 @@ run_hook place
 global_placement -skip_io -density $place_density
 source $flow_dir/scan_stitch.tcl
 source $flow_dir/$level.pins.tcl
+foreach {from to} $port_paths {
+  place_port_path $from $to $port_path_depth
+}
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement

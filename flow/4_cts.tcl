@@ -83,6 +83,7 @@ buffer_shared_outputs
 # delay counts from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_constraints
+skip_port_path_hold
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 load_stage $build/4_cts.odb
+skip_port_path_hold
 set_wire_rc -clock -layer $clock_wire_layer
 run_hook route
 
@@ -34,6 +35,13 @@ route_globally $build/reports/5_route.congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# The layout is built to the faster grade, and the slower grade keeps the
+# power goals of release 1.0. Paths with setup slack beyond the recovery
+# margin give it back in smaller and slower cells, ahead of the hold repair.
+if {$power_recovery > 0} {
+  repair_timing -recover_power $power_recovery -setup_margin $power_recovery_margin
+}
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
 
 # Inputs that still meet logic directly get their own buffer. In the

@@ -4,6 +4,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 load_stage $build/5_eco.odb
+skip_port_path_hold
 run_hook finish
 
 # ----------------------------------------------------------------------------

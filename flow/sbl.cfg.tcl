@@ -34,6 +34,7 @@ set partition_pin_layer M5
 set partition_corners {u_way0 {north west R0} u_way1 {north east MY}
                        u_way2 {south west MX} u_way3 {south east R180}}
 set bar_row_halo     1.080
+set arm_head_rows    4
 
 set vlan_master      fakeram_256x64
 # The VLAN table stands west of the logic, which spreads over about 80 to
@@ -158,9 +159,23 @@ set port_buffer      BUFx4f_ASAP7_75t_R
 # comes 180 um from the east pin with a slow edge, and an RVT buffer there
 # took 47 ps at the slow corner, so the inputs take the SLVT buffer.
 set input_port_buffer BUFx4f_ASAP7_75t_SL
+
+# rst_n and lrn_ready stand side by side on the north edge, and the gate that
+# holds lrn_ready low in reset lies between them (specification, "Reset port budgets").
+# Its cells go under the two pins, in the row this far into the core (um),
+# after the first global placement.
+set port_paths      {rst_n lrn_ready}
+set port_path_depth 0.540
 set setup_margin     5.0
 set hold_margin      8.0
 set eco_hold_margin  8.0
+
+# Power recovery after the setup repair on routed estimates: the share of
+# paths with slack that give it back (0 for none), and the setup slack that
+# they keep. The top's own cells draw little beside the partitions and
+# SRAMs, so it recovers none.
+set power_recovery        0
+set power_recovery_margin 40.0
 
 # ----------------------------------------------------------------------------
 # Routing

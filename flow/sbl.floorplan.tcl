@@ -99,19 +99,36 @@ foreach inst $queue x [list $queue_x [expr {$queue_x + $queue_width + $queue_cha
 # ----------------------------------------------------------------------------
 # Rows
 # ----------------------------------------------------------------------------
-# Cells stand in the bar alone. The arms between the partitions stay plain
-# channels, so every row outside the bar goes.
+# Cells stand in the bar, and in a few rows at the head of the north arm
+# for the gate between rst_n and lrn_ready. The rest of the arms stay plain
+# channels, so every other row outside the bar goes. A blockage between the
+# head rows' end taps keeps every other cell out: buffers of the pins that
+# stand over the partitions would pull their wires onto M6 at the partitions'
+# edges. The flow opens a window in it for the gate.
+set core_y1 [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set head_y0 [expr {$core_y1 - $arm_head_rows * $row_height}]
 set removed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_y0 [expr {[$box yMin] / double($dbu)}]
   set row_y1 [expr {[$box yMax] / double($dbu)}]
+  if {$row_y0 >= $head_y0 - 1e-6} continue
   if {$row_y0 < $bar_y0 + $bar_row_halo - 1e-6 || $row_y1 > $bar_y1 - $bar_row_halo + 1e-6} {
     odb::dbRow_destroy $row
     incr removed
   }
 }
 puts "floorplan: bar from $bar_y0 to $bar_y1 um, [llength [$block getRows]] rows kept, $removed removed"
+
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set tap_width  [expr {[[[ord::get_db] findMaster $tap_master] getWidth] / double($dbu)}]
+set core_x0    [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set arm_x0 [expr {$core_x0 + ceil(($partition_width + $macro_halo - $core_x0) / $site_width - 1e-6) * $site_width + $tap_width + $site_width}]
+set arm_x1 [expr {$core_x0 + floor(($die_width - $partition_width - $macro_halo - $core_x0) / $site_width + 1e-6) * $site_width - $tap_width - $site_width}]
+odb::dbBlockage_create $block [expr {round($arm_x0 * $dbu)}] [expr {round($head_y0 * $dbu)}] \
+  [expr {round($arm_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+puts [format "floorplan: arm head rows from %.3f to %.3f um" $head_y0 $core_y1]
 
 set row_halo_x $macro_halo
 set row_halo_y $macro_halo

@@ -89,6 +89,11 @@ set spare_clock_port clk
 set clock_wire_layer M5
 set cts_max_skew     20.0
 
+# Leaves aim at 46 ps at the registers. The tree builder's own aim (33 ps)
+# took 80 buffers at 889 ps against 49 in release 1.1 (0.81 mW of clock
+# power against 0.76), which the slower grade's power goal can't carry.
+set cts_args {-max_slew 46}
+
 # The bank clock pins stand at the far end of the banks, 84 um from the rows.
 # Their wires take the second width of each layer's width table, a fifth of
 # the resistance of the narrow wire.
@@ -107,9 +112,20 @@ set macro_clock_max_delays 8
 # ----------------------------------------------------------------------------
 set port_buffer      BUFx4f_ASAP7_75t_R
 set input_port_buffer BUFx2_ASAP7_75t_R
+
+# No input of the partition reaches an output through logic alone.
+set port_paths      {}
+set port_path_depth 0.540
 set setup_margin     5.0
 set hold_margin      8.0
 set eco_hold_margin  8.0
+
+# Power recovery after the setup repair on routed estimates: the share of
+# paths with slack that give it back (0 for none), and the setup slack that
+# they keep. The partition keeps 40 ps for the term of the tied seed that
+# flat timing adds inside it (up to 27 ps).
+set power_recovery        100
+set power_recovery_margin 40.0
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -94,6 +94,7 @@ proc buffer_lone_inputs {cell} {
   foreach term [[ord::get_db_block] getBTerms] {
     set net [$term getNet]
     if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$term getName] in $clock_ports} continue
+    if {[$term getName] in [dict keys $::port_paths]} continue
     set loads [$net getITerms]
     if {![llength $loads]} continue
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
@@ -114,4 +115,169 @@ proc write_stage {name} {
   write_verilog $::build/$name.v
   write_def $::build/$name.def
   write_db  $::build/$name.odb
+}
+
+# A path from an input port to an output port through logic alone (rst_n to
+# lrn_ready at the top) has both budgets outside the block, and its two pins
+# stand side by side. Its gates go right under the pins, between a buffer of
+# each port, so that the path no longer runs into the die and back. The logic
+# that feeds the gates from inside has a register's whole budget to reach
+# them. The other loads of the input get a buffer of their own. The cells are
+# fixed and kept from the repairs, and every other cell stays out of the head
+# rows.
+proc place_port_path {from to depth} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach name [list $from $to] {
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} {
+      flow_error "port path" [list "no port $name"]
+    }
+    foreach bpin [$term getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  set pin_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  # Only a north edge is handled: the top's pins of this kind are there.
+  if {[tcl::mathfunc::max {*}$ys] < [[$block getDieArea] yMax] - $dbu} {
+    flow_error "port path" [list "$from and $to are not on the north edge"]
+  }
+
+  # Registers can lie in both cones (the reset synchronizer takes rst_n and
+  # drives the gate), so only combinational cells are kept.
+  set fanout [lmap cell [get_fanout -from [get_ports $from] -only_cells] {get_full_name $cell}]
+  set fanin  [lmap cell [get_fanin -to [get_ports $to] -only_cells] {get_full_name $cell}]
+  set gates  {}
+  foreach name [lsort -unique $fanout] {
+    if {$name eq "" || $name ni $fanin} continue
+    set master [[$block findInst $name] getMaster]
+    if {[$master isSequential] || [$master getType] ne "CORE"} continue
+    lappend gates $name
+  }
+  if {![llength $gates]} {
+    flow_error "port path" [list "no gate lies between $from and $to"]
+  }
+
+  # Port buffers
+  set path_loads  {}
+  set other_loads {}
+  foreach iterm [[[$block findBTerm $from] getNet] getITerms] {
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[[$iterm getInst] getName] in $gates} {
+      lappend path_loads $pin
+    } else {
+      lappend other_loads $pin
+    }
+  }
+  set in_buffer [get_full_name [get_cells [insert_buffer -buffer_cell $::input_port_buffer \
+    -load_pins [get_pins $path_loads] -buffer_name port_path_in -net_name port_path_in]]]
+  set other_buffer {}
+  if {[llength $other_loads]} {
+    set other_buffer [get_full_name [get_cells [insert_buffer -buffer_cell $::input_port_buffer \
+      -load_pins [get_pins $other_loads] -buffer_name input_buffer -net_name input_buffer]]]
+  }
+  set out_buffer [get_full_name [get_cells [insert_buffer -buffer_cell $::input_port_buffer \
+    -load_pins [get_ports $to] -buffer_name port_path_out -net_name port_path_out]]]
+
+  # The gates take the fastest threshold voltage of their cell.
+  foreach name $gates {
+    set inst [$block findInst $name]
+    set fast [regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] {_ASAP7_75t_SL}]
+    set master [[ord::get_db] findMaster $fast]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+    }
+  }
+
+  # Placement in one row under the pins, the buffer of the input's other
+  # loads too, so that the input pin's own wire stays short
+  set cells [concat $other_buffer [list $in_buffer] $gates [list $out_buffer]]
+  set width 0
+  foreach name $cells {
+    incr width [[[$block findInst $name] getMaster] getWidth]
+  }
+  set into [expr {[[$block getCoreArea] yMax] - round($depth * $dbu)}]
+  set row ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {[$box yMin] <= $into && [$box xMin] < $pin_x && [$box xMax] > $pin_x &&
+        ($row eq "" || [$box yMin] > [[$row getBBox] yMin])} {
+      set row $candidate
+    }
+  }
+  if {$row eq ""} {
+    flow_error "port path" [list "no row under the pins of $from and $to"]
+  }
+  set row_box [$row getBBox]
+  set site    [[$row getSite] getWidth]
+  set x [expr {[$row_box xMin] + (($pin_x - $width / 2 - [$row_box xMin]) / $site) * $site}]
+  set first $x
+  foreach name $cells {
+    set inst [$block findInst $name]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    puts [format "port path %s to %s: %s %s at (%.3f, %.3f)" $from $to $name [[$inst getMaster] getName] \
+      [expr {$x / double($dbu)}] [expr {[$row_box yMin] / double($dbu)}]]
+    incr x [[$inst getMaster] getWidth]
+  }
+  # The nets between these cells and the two ports are kept too, but not
+  # the gates' other inputs, which the repairs buffer from inside.
+  set_dont_touch [get_cells $cells]
+  set kept [list [[$block findBTerm $from] getNet] [[$block findBTerm $to] getNet]]
+  foreach name $cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net in $kept} continue
+      set inside 1
+      foreach other [$net getITerms] {
+        if {[[$other getInst] getName] ni $cells} {
+          set inside 0
+        }
+      }
+      if {$inside} {
+        lappend kept $net
+      }
+    }
+  }
+  set_dont_touch [get_nets [lmap net $kept {$net getName}]]
+
+  # The head rows stay blocked but for these cells.
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    odb::dbBlockage_destroy $blockage
+    set row_y0 [$row_box yMin]
+    set row_y1 [$row_box yMax]
+    foreach {bx0 by0 bx1 by1} [list $x0 $y0 $x1 $row_y0  $x0 $row_y1 $x1 $y1 \
+                                  $x0 $row_y0 $first $row_y1  $x $row_y0 $x1 $row_y1] {
+      if {$bx1 > $bx0 && $by1 > $by0} {
+        odb::dbBlockage_create $block $bx0 $by0 $bx1 $by1
+      }
+    }
+  }
+  return $cells
+}
+
+# The router's timer reads a port budget from its reference pin's clock late
+# at launch and early at capture (and the other way for hold), with no common
+# path credited. A path from port to port pays that spread on both ends, 35 ps
+# of hold at the fast corner for rst_n to lrn_ready, so that its setup and
+# hold can't both be met in this timer, although the sign-off and the flat
+# timing read the pin at its midway arrival and pass both. The layout stages
+# therefore repair no hold on these paths. The views and hand-off constraints
+# don't get this line.
+proc skip_port_path_hold {} {
+  foreach {from to} $::port_paths {
+    set_false_path -hold -from [get_ports $from] -to [get_ports $to]
+    puts "port path $from to $to: hold left to the sign-off and the flat timing"
+  }
 }

@@ -130,11 +130,74 @@ record partially_unannotated $partial
 # Port budgets count from the mean register arrival once a tree is built, and
 # the flat registers include the partitions' own.
 set ::clock_tree_built 1
+
+# The router's timer takes a reference pin's clock late at launch and early
+# at capture, with no common path to credit between a port delay and the
+# register that it counts from. A path from port to port (rst_n to lrn_ready)
+# pays that twice. The sign-off reads a reference pin at its arrival midway
+# between early and late, so each delay with a reference pin is given here as
+# a number from the clock edge instead: the pin's midway arrival at this
+# corner, added to an input delay and taken from an output delay.
+proc midway_arrival {pin clock} {
+  set text ""
+  with_output_to_variable text { report_arrival -digits 6 $pin }
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    error "flat timing: no rising $clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc port_delay_from_midway {command sign arguments} {
+  set at [lsearch -exact $arguments -reference_pin]
+  if {$at < 0} {
+    return [uplevel 1 [list ::flat_sta_$command {*}$arguments]]
+  }
+  set pins [get_pins [lindex $arguments $at+1]]
+  if {[llength $pins] != 1} {
+    error "flat timing: $command names [llength $pins] reference pins"
+  }
+  set clock [lindex $arguments [lsearch -exact $arguments -clock]+1]
+  set offset [midway_arrival [lindex $pins 0] [get_name [get_clocks $clock]]]
+  set arguments [lreplace $arguments $at $at+1]
+  set values [lsearch -all -regexp $arguments {^-?[0-9.]+$}]
+  set flags  [lsearch -all -regexp $arguments {^-[a-z_]+$}]
+  set value  ""
+  foreach index $values {
+    if {$index - 1 ni $flags || [lindex $arguments $index-1] in {-max -min -rise -fall -add_delay}} {
+      set value $index
+    }
+  }
+  if {$value eq ""} {
+    error "flat timing: no delay value in $command $arguments"
+  }
+  lset arguments $value [expr {[lindex $arguments $value] + $sign * $offset}]
+  incr ::midway_port_delays
+  uplevel 1 [list ::flat_sta_$command {*}$arguments]
+}
+
+set ::midway_port_delays 0
+rename ::sta::set_input_delay  ::flat_sta_set_input_delay
+rename ::sta::set_output_delay ::flat_sta_set_output_delay
+proc ::sta::set_input_delay  {args} { port_delay_from_midway set_input_delay   1 $args }
+proc ::sta::set_output_delay {args} { port_delay_from_midway set_output_delay -1 $args }
+foreach command {set_input_delay set_output_delay} {
+  if {[info commands ::$command] ne ""} {
+    rename ::$command ""
+  }
+  interp alias {} ::$command {} ::sta::$command
+}
+
 set text ""
 with_output_to_variable text { read_sdc $::env(FLAT_SDC) }
 puts -nonewline $text
 check_constraint_messages $text
 set_propagated_clock [all_clocks]
+if {$::midway_port_delays == 0} {
+  error "flat timing: no port delay with a reference pin was read"
+}
+puts "port delays from the midway arrival: $::midway_port_delays"
 
 # The partition's banks have a typical view only. Its own constraints derate
 # them, and the top's do not name them, so the derate is repeated here.

@@ -75,7 +75,11 @@ set scan_no_end      {*stage1*}
 # Placement
 # ----------------------------------------------------------------------------
 set place_density    0.60
-set spare_anchor     res_match*
+# The spare cluster stands beside res_expired, the compare stage's register
+# whose D input the static-binding ECO changes. Beside res_match (release
+# 1.1) it lay 28 um away, and the ECO's two extra wires left that path 10 ps
+# short at 889 ps.
+set spare_anchor     res_expired*
 set spare_gates      {INVx1 2 BUFx2 2 NAND2x1 2 NOR2x1 2 AND2x2 2 OR2x2 2 XOR2x2 2 AO21x1 2 OAI21x1 2}
 set spare_flops      {DFFHQNx1 4}
 set spare_vt         R

@@ -39,8 +39,12 @@ repair_timing -setup -setup_margin $setup_margin
 # The layout is built to the faster grade, and the slower grade keeps the
 # power goals of release 1.0. Paths with setup slack beyond the recovery
 # margin give it back in smaller and slower cells, ahead of the hold repair.
+# The smaller drivers can break a slew limit (a write-data net across the
+# eight banks read 321 ps against 320 ps in the sign-off), so the electrical
+# repair runs again after it, with a margin for the sign-off's extraction.
 if {$power_recovery > 0} {
   repair_timing -recover_power $power_recovery -setup_margin $power_recovery_margin
+  repair_design -slew_margin $power_recovery_slew_margin
 }
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
 

@@ -176,6 +176,7 @@ set eco_hold_margin  8.0
 # SRAMs, so it recovers none.
 set power_recovery        0
 set power_recovery_margin 40.0
+set power_recovery_slew_margin 10
 
 # ----------------------------------------------------------------------------
 # Routing

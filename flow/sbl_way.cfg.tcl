@@ -130,6 +130,7 @@ set eco_hold_margin  8.0
 # flat timing adds inside it (up to 27 ps).
 set power_recovery        100
 set power_recovery_margin 40.0
+set power_recovery_slew_margin 10
 
 # ----------------------------------------------------------------------------
 # Routing

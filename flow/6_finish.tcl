@@ -10,6 +10,11 @@ run_hook finish
 # ----------------------------------------------------------------------------
 # Fillers and supplies
 # ----------------------------------------------------------------------------
+# Placement blockages (the head rows of the top's north arm) go first, so that
+# fill joins every cell's n-well to the taps at the rows' ends.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $fill_masters
 global_connect
 check_cell_placement

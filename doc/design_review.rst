@@ -229,3 +229,82 @@ specification.
        instead of reinserting them.
      - ``+test=aging`` (expired entries deleted, never carried past the pass),
        ``+test=relocation``; both pass
+Review of the second speed grade
+================================
+
+A second speed grade at 889 ps, on the same layout as the 941 ps grade,
+raised the cases below. Each was worked with concrete figures, and each is
+listed with the change that settles it. The RTL is unchanged, since no
+timing report at 889 ps gave a reason to change it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A registered ``lrn_ready``, proposed to take ``rst_n`` off the port
+       path, stays high in the first cycle of a reset, because the register
+       resets synchronously. A command presented then with ``lrn_valid``
+       high is accepted, and the reset clears the queue's pointers at the
+       same edge, so the command is lost.
+     - serious
+     - ``lrn_ready`` stays gated by ``rst_n`` at the port. The gate and the
+       two port buffers are placed between the pins at the head of the
+       north arm, which shortens the path instead.
+     - project testbench ``+test=resets`` at 941 and 889 ps (sign-off bench
+       of ``sbl`` and ``sbl_1125``), ``make reset-grade`` (``lrn_ready`` low
+       from the first reset cycle, presented command never taken); sign-off
+       port to port +75.0 ps at 889 ps (run ``release_1_2``); passes
+   * - 2
+     - No top-level ECO configuration exists at 889 ps, so the chip at
+       that grade would carry the ECO partition with its top untimed, and
+       the ECO's extra wires on the ``res_expired`` path were not judged at
+       the shorter period. On release 1.1's spare placement they left that
+       path 10.5 ps short in the layout's timer.
+     - serious
+     - Configurations ``sbl_way_eco_1125`` and ``sbl_eco_1125`` on the ECO
+       build, with the same frozen table and goals; flat timing of the ECO
+       build at both grades; the spare cluster stands beside
+       ``res_expired``.
+     - sign-off of ``sbl_way_eco_1125`` (SIGNOFF PASS, +65.0 ps) and
+       ``sbl_eco_1125`` (+52.6 ps, open on the tool rows only), ``make
+       flat-timing-eco`` at 889 ps (+32.6 ps setup, +8.4 ps hold; run
+       ``release_1_2``); passes
+   * - 3
+     - The minimum reset of 43 ``clk`` cycles, stated for 941 ps, is
+       38.2 ns at 889 ps, under the 4 ``pclk`` periods (40 ns) that the
+       reset rule asks for.
+     - minor
+     - The specification states the minimum for each grade, 45 cycles at
+       889 ps. The project testbench's 43 cycles stay above the 32.8 ns that
+       the handshake needs.
+     - ``make reset-grade`` at 889 ps with 45 cycles and at 941 ps with 43,
+       each reset alone and both together; passes
+   * - 4
+     - The IR drop check at 889 ps with the SRAMs' power at its 941 ps
+       estimate understates their current by 6%.
+     - minor
+     - The 889 ps limits take the SRAMs' power scaled by 941/889 (4.24,
+       2.65 and 2.12 mW).
+     - sign-off ``ir`` of ``sbl_way_1125`` and ``sbl_1125`` (0.32% and
+       2.25%), ``make ir-sum-1125`` (2.57% of 3%, run ``release_1_2``);
+       passes
+   * - 5
+     - On release 1.1's layout at 889 ps the path from ``rst_n`` to
+       ``lrn_ready`` reads -9.1 ps in the top's sign-off and -45.8 ps in
+       flat timing and the layout's own timer, which repairs to the latter.
+       Neither figure can be trusted while the gap is not explained.
+     - serious
+     - The gap is traced: 51.8 ps are the reference register's clock taken
+       late at launch and early at capture by the layout's timer, which the
+       sign-off reads at its midway arrival, and 15.1 ps the extraction.
+       Flat timing reads port budgets from the midway arrival, and the
+       top's layout stages leave this path's hold to the sign-off and flat
+       timing.
+     - baseline of run ``grade_1125_baseline``; flat timing at both grades
+       (+84.6 and +32.6 ps setup, +8.4 ps hold, run ``release_1_2``); passes

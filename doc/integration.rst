@@ -9,17 +9,18 @@ Design
 ======
 
 Burdock-SBL is the source-binding lookup engine of one ingress pipeline, in
-ASAP7 at 1.0625 GHz (941 ps). The chip places two engines. Each engine is the
+ASAP7, in two speed grades of one layout: 1.0625 GHz (941 ps) and 1.125 GHz
+(889 ps). The chip places two engines. Each engine is the
 hardened block ``sbl``, which holds the top logic, three SRAMs and four copies
 of the hardened partition ``sbl_way`` with eight SRAM banks each. Its
 function, registers and resets are given in the Burdock-SBL specification and
 its ports in the Burdock-SBL interface specification.
 
-Both levels are signed off on their frozen layouts in run ``release_1_1``,
-the run of release 1.1 on commit ``cfc5f6d``, which built both levels, frozen
-and ECO, from an empty build folder. Release 1.1 has the RTL and the ECO of
-release 1.0 (run ``release_1_0_r2``, commit ``358b258``), with fewer hold and
-repair buffers in its layouts and derived minimum budgets at the partition. The block is handed
+Both levels are signed off at both grades in run ``release_1_2``, the run of
+release 1.2 on commit ``c5c5d1c``, which built both levels, frozen and ECO,
+from an empty build folder. Release 1.2 has the RTL and the ECO of releases
+1.0 and 1.1, on a layout built to 889 ps. The top's sign-off at 889 ps is
+open on one testbench run (run ``grade_1125_aging``). The block is handed
 over with a metal-only ECO in the partition, after which static bindings
 ignore lease age. The ECO keeps the partition's outline and pins, and the
 top's own database is unchanged. Every figure below names the run that gave
@@ -33,14 +34,14 @@ The main figures of the block are listed below.
 Figure                              Value                                       Source
 ==================================  ==========================================  ==============================
 Outline                             364 x 306.66 um                             run ``outline_at_56_percent``
-Core clock ``clk``                  941 ps                                      specification
+Core clock ``clk``                  941 ps or 889 ps, by speed grade            specification
 APB clock ``pclk``                  10.0 ns, asynchronous to ``clk``            specification
 SRAM macros                         35                                          specification
-Signal pins                         533                                         run ``release_1_1``
-Cells routed                        21,761 at the top, 7,663 in each partition  run ``release_1_1``
-Sign-off setup, slow corner         +42.9 ps                                    run ``release_1_1``
-Sign-off hold, fast corner          +8.8 ps                                     run ``release_1_1``
-Power with the workload (estimate)  263.5 mW                                    run ``release_1_1``
+Signal pins                         533                                         run ``release_1_2``
+Cells routed                        21,382 at the top, 7,800 in each partition  run ``release_1_2``
+Sign-off setup, slow corner         +104.6 ps at 941 ps, +52.6 ps at 889 ps     run ``release_1_2``
+Sign-off hold, fast corner          +7.9 ps                                     run ``release_1_2``
+Power with the workload (estimate)  263.5 mW at 941 ps, 278.8 mW at 889 ps     run ``release_1_2``
 ==================================  ==========================================  ==============================
 
 Outline and pins
@@ -171,9 +172,9 @@ limits and the measured drops are listed below.
 =====================  ======  ========  ==============================================
 Level                  Limit   Measured  Run
 =====================  ======  ========  ==============================================
-Partition ``sbl_way``  0.5%    0.29%     ``release_1_1``
-Top ``sbl``            2.5%    2.13%     ``release_1_1``
-Both levels added      3.0%    2.42%     ``release_1_1``, ``make ir-sum``
+Partition ``sbl_way``  0.5%    0.30%     ``release_1_2``, 941 ps
+Top ``sbl``            2.5%    2.13%     ``release_1_2``, 941 ps
+Both levels added      3.0%    2.43%     ``release_1_2``, ``make ir-sum``
 =====================  ======  ========  ==============================================
 
 The whole 3% is allotted to the two levels, so no share of it is left to the
@@ -296,27 +297,54 @@ Load on the outputs                    6 fF
 Clock uncertainty                      28 ps for setup, 8 ps for hold
 Derates, cells and nets                5%, early and late
 Derates, SRAM macros                   10%, early and late
-Paths between ``clk`` and ``pclk``     at most 941 ps without clock latency, no hold
-                                       check
+Paths between ``clk`` and ``pclk``     at most one core period (941 ps or 889 ps by
+                                       grade, 889 ps in shift mode) without clock
+                                       latency, no hold check
 =====================================  ===============================================
 
 Slack
 -----
 
-The slack that the block keeps with these budgets is listed below. Flat
-timing reads both levels together on the layout tool's extraction.
+The slack that the block keeps with these budgets is listed below for each
+grade. Flat timing reads both levels together on the layout tool's
+extraction, with each port budget counted from its reference register's
+clock arrival midway between early and late, as the sign-off counts it.
 
-===================================  ===========  ===========  ========================================
-Check                                Setup (SS)   Hold (FF)    Run
-===================================  ===========  ===========  ========================================
-Sign-off, both modes                 +42.9 ps     +8.8 ps      ``release_1_1``
-Flat timing, both modes              +6.2 ps      +5.9 ps      ``release_1_1``, ``make flat-timing``
-===================================  ===========  ===========  ========================================
+=============================  ===========  ===========  ===========  ===========  =================================
+Check                          941 ps, SS   941 ps, FF   889 ps, SS   889 ps, FF   Run
+=============================  ===========  ===========  ===========  ===========  =================================
+Sign-off, both modes           +104.6 ps    +7.9 ps      +52.6 ps     +7.9 ps      ``release_1_2``
+Flat timing, both modes        +84.6 ps     +8.4 ps      +32.6 ps     +8.4 ps      ``release_1_2``, ``make flat-timing``
+=============================  ===========  ===========  ===========  ===========  =================================
 
-The worst flat setup path runs from ``rst_n`` to ``lrn_ready``, port to port
-across the north arm, because ``lrn_ready`` is gated by the reset. The worst
-flat hold path runs from the input ``lrn_data[117]`` to the learn queue's
-input register (+5.9 ps).
+The path from ``rst_n`` to ``lrn_ready`` is port to port, because
+``lrn_ready`` is gated by the reset in its first cycle. Its gate and two
+buffers stand between the two pins at the head of the north arm, and it
+reads +75.0 ps at 889 ps in the sign-off.
+
+Speed grades
+------------
+
+The two grades differ in the period of ``clk`` alone. The chip applies the
+same external delays, drivers, loads, uncertainties and derates at both, as
+listed in sections 4.1 and 4.2, with the values below that follow the
+period.
+
+==================================  ======================  ======================
+Item                                1.0625 GHz              1.125 GHz
+==================================  ======================  ======================
+``clk`` period, functional mode     941 ps                  889 ps
+Constraints of the hand-off         ``sbl.func.sdc``        ``sbl_1125.func.sdc``
+Bound on paths between the clocks   941 ps                  889 ps
+Partition budgets, maximum          565 ps                  533 ps
+Minimum ``rst_n`` length            43 cycles               45 cycles
+Sign-off configurations             ``sbl``, ``sbl_eco``    ``sbl_1125``,
+                                                            ``sbl_eco_1125``
+==================================  ======================  ======================
+
+The shift mode and its constraints (``sbl.shift.sdc``) serve both grades.
+The Liberty views and latency files hold no period and serve both grades:
+the chip's timer applies its own period to them.
 
 Clocks
 ======
@@ -330,7 +358,7 @@ edge.
 =========  ============================  =====================================
 Clock      Functional mode               Shift mode
 =========  ============================  =====================================
-``clk``    941 ps                        10.0 ns
+``clk``    941 ps or 889 ps, by grade    10.0 ns
 ``pclk``   10.0 ns, asynchronous         10.0 ns
 =========  ============================  =====================================
 
@@ -350,13 +378,13 @@ that the port budgets count from.
 ================================================  ==========  ==========  ======================================
 Figure                                            SS          FF          Run
 ================================================  ==========  ==========  ======================================
-``clk`` at the top's registers                    331.8 ps    206.6 ps    sign-off of ``release_1_1``
-``pclk`` at the top's registers                   205.4 ps    127.4 ps    sign-off of ``release_1_1``
-Partitions' registers after the top's             +0.1 ps     -6.3 ps     finish stage of ``release_1_1``
-Port skew at the top's sign-off                   8.1 ps                  sign-off of ``release_1_1``
-Port registers of both levels from their mean     9.6 ps      12.4 ps     ``release_1_1``, ``make flat-timing``
-Clock skew                                        15.9 ps                 sign-off of ``release_1_1``
-Clock-pin slew (typical)                          31.9 ps                 sign-off of ``release_1_1``
+``clk`` at the top's registers                    336.7 ps    211.0 ps    sign-off of ``release_1_2``
+``pclk`` at the top's registers                   162.3 ps    97.0 ps     sign-off of ``release_1_2``
+Partitions' registers after the top's             +1.3 ps     -7.7 ps     finish stage of ``release_1_2``
+Port skew at the top's sign-off                   7.7 ps                  sign-off of ``release_1_2``
+Port registers of both levels from their mean     11.0 ps     13.0 ps     ``release_1_2``, ``make flat-timing``
+Clock skew                                        19.2 ps                 sign-off of ``release_1_2``
+Clock-pin slew (typical)                          34.4 ps                 sign-off of ``release_1_2``
 ================================================  ==========  ==========  ======================================
 
 The limit of the specification on the port registers is 30 ps from their
@@ -382,8 +410,8 @@ specification, section 7, and the rules for integration are listed below.
    * - Rule
      - Value
    * - Minimum length of each reset
-     - 4 ``pclk`` periods (40 ns), which is 43 ``clk`` cycles, alone or with
-       the other reset
+     - 4 ``pclk`` periods (40 ns), which is 43 ``clk`` cycles at 941 ps and
+       45 at 889 ps, alone or with the other reset
    * - Order of release
      - any, with both resets at the minimum length
    * - Clocks during a reset
@@ -422,7 +450,7 @@ All 64 chains from the top's pins  ``scan_in[63:0]``     94 to 215              
 
 Each chain ends on the ``scan_out`` bit of the same index, and none holds
 more than 250 flip-flops. The chains are stitched again by clock leaf after
-the clock tree. Both checks ran on the layouts of run ``release_1_1``, frozen
+the clock tree. Both checks ran on the layouts of run ``release_1_2``, frozen
 and ECO, and all 72 chains shifted without error.
 
 ``scan_en`` selects the shift mode at 1 and the functional mode at 0, and it
@@ -483,37 +511,40 @@ the top's side takes 60% of the period (Burdock-SBL specification, section
 13.1). The budgets of the partition are listed below. They count from its
 mean register arrival. The minimum delays are derived from the top's side at
 the fast corner (specification, section "Partition minimum budgets"), and
-they are the same in both modes.
+they are the same in both modes and at both grades.
 
 =========================================================  ====  =================  ===========  =======
 Ports                                                      Dir   Maximum, function  Shift mode   Minimum
 =========================================================  ====  =================  ===========  =======
-``rst_n``                                                  in    565 ps             565 ps       22 ps
-``srch_valid``, ``srch_probe``                             in    565 ps             565 ps       37 ps, 38 ps
-``srch_key``, ``acc_wdata``                                in    565 ps             565 ps       19 ps
-``acc_valid``, ``acc_write``                               in    565 ps             565 ps       20 ps, 35 ps
-``acc_bank``, ``acc_row``                                  in    565 ps             565 ps       38 ps, 28 ps
-``cfg_epoch``, ``cfg_lease_limit``                         in    565 ps             565 ps       26 ps, 27 ps
-``cfg_seed`` (tied at the top)                             in    565 ps             565 ps       565 ps
-``rd_data``                                                out   565 ps             565 ps       -36 ps
-``rd_valid``, ``acc_done``, ``res_valid``, ``init_done``   out   565 ps             565 ps       -31 ps
-other ``res_*``                                            out   565 ps             565 ps       -23 ps
-``scan_en``, ``scan_in[7:0]``                              in    565 ps             3.0 ns       0 ps
-``scan_out[7:0]``                                          out   565 ps             3.0 ns       0 ps
+``rst_n``                                                  in    565 / 533 ps       565 ps       22 ps
+``srch_valid``, ``srch_probe``                             in    565 / 533 ps       565 ps       37 ps, 38 ps
+``srch_key``, ``acc_wdata``                                in    565 / 533 ps       565 ps       19 ps
+``acc_valid``, ``acc_write``                               in    565 / 533 ps       565 ps       20 ps, 35 ps
+``acc_bank``, ``acc_row``                                  in    565 / 533 ps       565 ps       38 ps, 28 ps
+``cfg_epoch``, ``cfg_lease_limit``                         in    565 / 533 ps       565 ps       26 ps, 27 ps
+``cfg_seed`` (tied at the top)                             in    565 / 533 ps       565 ps       as its maximum;
+                                                                                                 533 ps in shift
+``rd_data``                                                out   565 / 533 ps       565 ps       -36 ps
+``rd_valid``, ``acc_done``, ``res_valid``, ``init_done``   out   565 / 533 ps       565 ps       -31 ps
+other ``res_*``                                            out   565 / 533 ps       565 ps       -23 ps
+``scan_en``, ``scan_in[7:0]``                              in    565 / 533 ps       3.0 ns       0 ps
+``scan_out[7:0]``                                          out   565 / 533 ps       3.0 ns       0 ps
 =========================================================  ====  =================  ===========  =======
 
-Its inputs are driven by ``BUFx4_ASAP7_75t_R`` and its outputs carry 4 fF,
+The maximum in the functional mode is 60% of the period, 565 ps at 941 ps
+and 533 ps at 889 ps. Its inputs are driven by ``BUFx4_ASAP7_75t_R`` and its outputs carry 4 fF,
 with the clock margins and derates of section 4.2. Its figures are listed
 below.
 
 =========================================  ==================  ===========================
 Figure                                     Value               Run
 =========================================  ==================  ===========================
-Sign-off setup (SS), hold (FF)             +82.6 ps, +9.7 ps   ``release_1_1``
-Mean register latency, SS and FF           209.2 ps, 122.2 ps  ``release_1_1``, latency files
-Port skew                                  6.3 ps              ``release_1_1``
-Static IR drop, limit 0.5%                 0.29%               ``release_1_1``
-Power with the workload (estimate)         59.6 mW             ``release_1_1``
+Sign-off setup (SS), hold (FF), 941 ps     +120.9 ps, +8.0 ps  ``release_1_2``
+Sign-off setup (SS), hold (FF), 889 ps     +68.9 ps, +8.0 ps   ``release_1_2``
+Mean register latency, SS and FF           214.3 ps, 123.9 ps  ``release_1_2``, latency files
+Port skew                                  7.5 ps              ``release_1_2``
+Static IR drop, limit 0.5%                 0.30%, 0.32%        ``release_1_2``
+Power with the workload (estimate)         59.6 mW, 63.1 mW    ``release_1_2``
 =========================================  ==================  ===========================
 
 The register latency is measured from the ``clk`` pin of the partition with
@@ -562,7 +593,8 @@ File                     Contents
 ``LEVEL.v``              routed netlist, with fill, decap and tap cells
 ``LEVEL_slow.spef``      parasitics for the slow corner
 ``LEVEL_fast.spef``      parasitics for the fast corner
-``LEVEL.func.sdc``       constraints of the functional mode
+``LEVEL.func.sdc``       constraints of the functional mode at 941 ps
+``LEVEL_1125.func.sdc``  constraints of the functional mode at 889 ps
 ``LEVEL.shift.sdc``      constraints of the shift mode
 =======================  ===============================================================
 
@@ -621,7 +653,8 @@ Load on every output                       at most 6 fF
 External delays of the top's ports         the maximum delays of section 4.1, minimum 0 ps, counted
                                            from the mean register arrival in ``sbl_*.latency``
 Clock uncertainty and derates              those of section 4.2, on the chip's own paths to the pins
-Paths between ``clk`` and ``pclk``         bounded at 941 ps without clock latency, as in section 4.2
+Paths between ``clk`` and ``pclk``         bounded at one core period without clock latency, as in
+                                           section 4.2
 =========================================  ==========================================================
 
 The partition's views serve the top in the same way. The top's side of each
@@ -630,8 +663,9 @@ of the Burdock-SBL specification (section "Partition minimum budgets"), with
 ``BUFx4_ASAP7_75t_R`` as the driver and 4 fF as the load in the partition's
 own closure.
 
-In run ``release_1_1`` (commit ``cfc5f6d``) the target built the 22 files
-from the release build in about a quarter of a minute and then ran
+In run ``release_1_2`` (commit ``c5c5d1c``) the target built the 24 files,
+the functional constraints of both grades among them, from the release
+build and then ran
 ``make handoff-check``. The ECO partition's abstract equals the frozen one
 byte for byte. The check found the abstract of each level equal to its
 routed DEF in outline and in the layer and shape of every pin (535 pins and
@@ -652,35 +686,36 @@ Estimates
 The SRAM macros have typical-only timing views, which the constraints derate
 by 10% at each corner. The figures that rest on them are estimates. These
 are the slack of paths into and out of the SRAMs, the bank clock lead at the
-fast corner (38.8 to 50.6 ps in the partition and 43.3 ps at the SRAMs of the
-top, finish stage of run ``release_1_1``) and the planned SRAM delays of
+fast corner (47.7 to 51.8 ps in the partition and 36.0 ps at the SRAMs of the
+top, finish stage of run ``release_1_2``) and the planned SRAM delays of
 the Burdock-SBL specification, section 13.1.
 
 Power and IR drop rest on the stated power of the macros (4.0 mW a bank,
 2.5 mW for the VLAN table and 2.0 mW for each queue half, about 134.5 mW in
-all, Burdock-SBL specification, section 10). The 263.5 mW of the block and
-the 59.6 mW of a partition (run ``release_1_1``) and the drop figures of
+all at 941 ps, scaled by 941/889 at 889 ps, Burdock-SBL specification,
+section 10). The 263.5 mW of the block and the 59.6 mW of a partition at
+941 ps, 278.8 mW and 63.1 mW at 889 ps (run ``release_1_2``), and the drop figures of
 section 3.3 are therefore estimates. The drop analysis also draws the whole current of a partition or
 a macro at its centre line, where the real, spread-out load drops less.
 
 Figures of the ECO
 ------------------
 
-The figures of the ECO layouts, from run ``release_1_1``, are listed
-below. The top's own layout is the frozen one.
+The figures of the ECO layouts, from run ``release_1_2``, are listed
+below, at 941 ps and at 889 ps. The top's own layout is the frozen one.
 
 =============================================================  ====================================================================
 Figure                                                         Value
 =============================================================  ====================================================================
-ECO partition, sign-off setup (SS) and hold (FF)               +65.5 ps, +9.7 ps (SIGNOFF PASS)
-ECO partition, mean register latency, SS and FF                209.2 ps, 122.2 ps (latency files)
-Top with the ECO partition, sign-off setup (SS) and hold (FF)  +42.9 ps, +8.8 ps (SIGNOFF OPEN, see below)
-Top with the ECO partition, flat setup (SS) and hold (FF)      +6.3 ps, +6.3 ps
-Top with the ECO partition, port registers from their mean     9.6 ps (SS), 12.4 ps (FF)
-Top, mean register latency in the hand-off latency files       297.3 ps (SS), 193.0 ps (FF)
-Static IR drop of each level and added, ECO layouts            0.29% and 2.13%, 2.42% (estimate)
-Power with the workload, ECO layouts (estimate)                59.6 mW a partition, 263.5 mW
-SHA-256 of the released ``manifest.sha256``                    ``ab90ea46435c587fddec6659bacbc07db71c0de10e0a4780e07b077fbdcd34af``
+ECO partition, sign-off setup (SS) and hold (FF)               +117.0 ps, +8.0 ps; +65.0 ps, +8.0 ps at 889 ps (SIGNOFF PASS)
+ECO partition, mean register latency, SS and FF                214.3 ps, 123.9 ps (latency files)
+Top with the ECO partition, sign-off setup (SS) and hold (FF)  +104.6 ps, +7.9 ps; +52.6 ps, +7.9 ps at 889 ps (SIGNOFF OPEN)
+Top with the ECO partition, flat setup (SS) and hold (FF)      +84.6 ps, +8.4 ps; +32.6 ps, +8.4 ps at 889 ps
+Top with the ECO partition, port registers from their mean     11.0 ps (SS), 13.0 ps (FF)
+Top, mean register latency in the hand-off latency files       300.3 ps (SS), 195.1 ps (FF)
+Static IR drop of each level and added, ECO layouts            0.30% and 2.13%, 2.43%; 0.32% and 2.25%, 2.57% at 889 ps
+Power with the workload, ECO layouts (estimate)                59.6 mW a partition, 263.5 mW; 63.1 and 278.8 mW at 889 ps
+SHA-256 of the released ``manifest.sha256``                    ``2761d89e762b647300c2b67455605766c96d1104b4d446b533e28d4d3d3cc68f``
 =============================================================  ====================================================================
 
 The ECO changes 0 cells and reroutes 4 nets in each partition, 16 for the

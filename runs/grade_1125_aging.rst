@@ -5,8 +5,8 @@ The top's test "aging" at 889 ps: one aged miss
 1. Run
 ======
 
-The top's testbench, built by the sign-off for ``sbl_1125`` on commit
-``f6d662f`` (CI of that commit), was run alone with ``+test=aging`` at
+The top's testbench, built by the sign-off for ``sbl_1125`` in a CI run of
+commit ``b833a84``, was run alone with ``+test=aging`` at
 ``+period_ns=0.889`` and its default seed, then at 0.941, 0.900, 0.920 and
 0.960 ns, and at 0.889 and 0.941 ns with ``+seed=2`` to ``+seed=12``. Only
 the first run fails:

@@ -1,0 +1,160 @@
+=====================================================================
+Release 1.2: both grades on one build, the release bars and the hand-off
+=====================================================================
+
+1. Run
+======
+
+Release 1.2 is commit ``c5c5d1c``. In a clean checkout of that commit, whose
+build folder started empty, these ran one after the other from 05:17 UTC:
+
+.. code-block:: text
+
+   make -k sbl_way-gds sbl_way-views sbl-gds      05:17 to 05:25 UTC, exit 0
+   make -k eco-sources synth-sbl_way_eco \
+        sbl_way_eco-gds sbl_way_eco-views sbl_eco-gds   05:25 UTC, exit 0
+   make -k -j2 signoff SIGNOFF_JOBS=7             05:25 to 06:32 UTC, exit 2 (sbl, section 2)
+   make -k -j3 release SIGNOFF_JOBS=5             from 06:32 UTC (section 3)
+
+The layout targets are the ones that ``make signoff`` builds first. They
+ran ahead of it so that ``make -j2`` could run two sign-off configurations
+at a time without racing in synthesis, as an earlier attempt had
+(``runs/grade_1125_trials.rst``, section 5). ``make signoff`` then ran the
+ECO's directed test at both grades, ``signoff run --record`` on all eight
+configurations, the equivalence proof of the ECO partition and, for the ECO
+build, the own checks and flat timing at both grades.
+
+The top's sign-off at 941 ps (``sbl``) failed its power goal with 277.38 mW,
+because its configuration named no report for the partition and the
+sign-off took the partition's 889 ps run (63.10 mW a copy) instead of its
+941 ps run. Commit ``5876bd2`` names the 941 ps report, as ``sbl_eco`` and
+the 889 ps configurations already did, and changes nothing else. On the same
+build, from that commit, ``signoff run signoff/sbl.toml --record`` ran
+again, and the frozen build's own checks and flat timing, which ``make
+signoff`` skips after a failed configuration, ran by hand (``make
+flat-timing``, ``make floorplan-routed slvt-share hold-buffers scan-shift
+scan-shift-top reset-4state reset-grade ir-sum-1125``, then ``make ir-sum``
+on the new report). ``make handoff`` and the pictures ran beside the release
+runs at 06:42 UTC.
+
+2. Verdicts
+===========
+
+The runs with ``--record`` gave these verdicts.
+
+.. code-block:: text
+
+   SIGNOFF PASS sbl_way: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sbl: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS sbl_way_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN sbl_eco (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS sbl_way_1125: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN sbl_1125 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS sbl_way_eco_1125: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN sbl_eco_1125 (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults, record
+
+``sbl_1125`` is open on the top's test ``aging`` and the checks that need
+it (``runs/grade_1125_aging.rst``), and ``sbl_eco`` and ``sbl_eco_1125`` on
+the sign-off's frozen check and the goals that rest on it, whose rows are
+tool rows as in release 1.1.
+
+3. Release bars
+===============
+
+``make -k -j3 release SIGNOFF_JOBS=5`` started at 06:32 UTC. Its run of
+``sbl`` used the configuration of ``c5c5d1c`` and was stopped, and
+``signoff run signoff/sbl.toml --release`` started again at 07:15 UTC from
+``5876bd2``. When this record was written the release runs below had
+finished, and those of ``sbl``, ``sbl_eco``, ``sbl_1125`` and
+``sbl_eco_1125`` had not.
+
+.. code-block:: text
+
+   SIGNOFF PASS sbl_way: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sbl_way_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sbl_way_1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sbl_way_eco_1125: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+4. Figures
+==========
+
+The sign-off's figures of each configuration are listed below.
+
+======================  ==========  ==========  =========  ========  ===========
+Configuration           Setup (SS)  Hold (FF)   Power      IR drop   Cells
+======================  ==========  ==========  =========  ========  ===========
+``sbl_way``             +120.9 ps   +8.0 ps     59.62 mW   0.30%     7,800
+``sbl_way_1125``        +68.9 ps    +8.0 ps     63.10 mW   0.32%     7,800
+``sbl_way_eco``         +117.0 ps   +8.0 ps     59.62 mW   0.30%     7,800
+``sbl_way_eco_1125``    +65.0 ps    +8.0 ps     63.10 mW   0.32%     7,800
+``sbl``                 +104.6 ps   +7.9 ps     263.48 mW  2.13%     21,382
+``sbl_1125``            +52.6 ps    +7.9 ps     278.82 mW  2.25%     21,382
+``sbl_eco``             +104.6 ps   +7.9 ps     263.48 mW  2.13%     21,382
+``sbl_eco_1125``        +52.6 ps    +7.9 ps     278.82 mW  2.25%     21,382
+======================  ==========  ==========  =========  ========  ===========
+
+The top's worst paths by class (``scripts/path_classes.py`` on the
+sign-off's endpoint tables of ``sbl_eco`` and ``sbl_eco_1125``) are listed
+below, in ps. The top's database is the frozen one in both.
+
+=====================  ===========  ===========  ========  ==================================================
+Class                  941 ps (SS)  889 ps (SS)  Hold FF   Worst path at 889 ps
+=====================  ===========  ===========  ========  ==================================================
+top internal           +104.6       +52.6        +8.6      ``u_learn.u_stash.g_entry[3].stamp_q[0]`` to
+                                                           ``u_learn.aged_pending[3]``
+into partitions        +526.6       +474.6       +36.5     ``u_keybuild.g_access[3].wdata[10]`` to ``u_way3``
+out of partitions      +321.5       +269.5       +21.8     ``u_way2/res_valid`` to a merge clock-gate enable
+descriptor             +202.9       +150.9       +7.9      ``desc_data[73]`` to ``u_keybuild.c0_data[73]``
+verdict                +174.3       +122.3       +49.1     ``u_reset.rst_core_n`` to ``vrd_valid``
+learn                  +121.2       +69.2        +12.7     ``lrn_valid`` to ``u_lrn_queue.level_q[0]``
+reset                  +310.9       +258.9       +19.4     ``rst_n`` to ``u_keybuild.c0_valid``
+scan                   +261.6       +209.6       +17.8     ``scan_in[2]`` to ``u_way0/scan_in[2]``
+port to port           +127.0       +75.0        +23.4     ``rst_n`` to ``lrn_ready``
+=====================  ===========  ===========  ========  ==================================================
+
+Flat timing of both levels gave the figures below, in ps, with the frozen
+and with the ECO partition in all four instances, both modes. The worst
+setup lies inside a partition (a hash path from a seed register) at both
+grades.
+
+====================  ============  ============  ============  ============
+Build                 941 ps setup  941 ps hold   889 ps setup  889 ps hold
+====================  ============  ============  ============  ============
+frozen                +84.6         +8.4          +32.6         +8.4
+ECO                   +84.6         +8.4          +32.6         +8.4
+====================  ============  ============  ============  ============
+
+The worst crossing is +302.6 ps setup at 889 ps and +16.0 ps hold, and the
+port registers of both levels lie within 11.0 ps (SS) and 13.0 ps (FF) of
+their mean. The own checks passed on both builds: floorplan, SLVT share
+(4.7%, 6.1% and 5.3%), hold buffers (623 and 205), both scan shift runs
+(8 chains of 161 to 167 flops, 32 of 94 to 215 at the top), the four-state
+reset, the resets at their minimum length at both grades, and the IR sums
+(2.43% at 941 ps, 2.57% at 889 ps, at most 3%).
+
+The ECO stage ran again by its script on the new partition. It chose
+``spare_AND2x2_1`` by query, 1.4 um from both ends of the old D net, and
+routed 4 nets again. The frozen check of ``sbl_way_eco`` and
+``sbl_way_eco_1125`` counted 0 cells added, removed, resized or moved and 4
+nets rerouted, and ``make eco-top-frozen`` found the top's DEF unchanged.
+The flow read the ECO's path at +61.1 ps setup at 889 ps. The equivalence
+proof of the ECO netlist against the patched RTL passed, and the directed
+test failed on the frozen RTL and passed on the patched RTL in both
+testbenches, the top's at 941 and at 889 ps.
+
+``make handoff`` built 24 files, the constraints of both grades among them,
+with manifest sum ``2761d89e762b647300c2b67455605766c96d1104b4d446b533e28d4d3d3cc68f``
+(sum of ``manifest.sha256``), and the view check passed on both levels (492
+pins and 538 shapes in the partition, 535 and 667 at the top).
+
+5. Before and after
+===================
+
+The README's section "Release 1.2" compares every figure with release 1.1.
+
+6. Not checked
+==============
+
+The sign-off was not run on the hand-off files. The typical-only SRAM views
+make every figure through a memory an estimate. Why the partition built to
+889 ps takes 134 more hold buffers than release 1.1 was not traced.

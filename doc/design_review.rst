@@ -229,6 +229,7 @@ specification.
        instead of reinserting them.
      - ``+test=aging`` (expired entries deleted, never carried past the pass),
        ``+test=relocation``; both pass
+
 Review of the second speed grade
 ================================
 

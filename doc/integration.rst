@@ -41,7 +41,7 @@ Signal pins                         533                                         
 Cells routed                        21,382 at the top, 7,800 in each partition  run ``release_1_2``
 Sign-off setup, slow corner         +104.6 ps at 941 ps, +52.6 ps at 889 ps     run ``release_1_2``
 Sign-off hold, fast corner          +7.9 ps                                     run ``release_1_2``
-Power with the workload (estimate)  263.5 mW at 941 ps, 278.8 mW at 889 ps     run ``release_1_2``
+Power with the workload (estimate)  263.5 mW at 941 ps, 278.8 mW at 889 ps      run ``release_1_2``
 ==================================  ==========================================  ==============================
 
 Outline and pins

@@ -1,6 +1,6 @@
-==============================================
+===============================================
 The top's test "aging" at 889 ps: one aged miss
-==============================================
+===============================================
 
 1. Run
 ======

@@ -1,6 +1,6 @@
-=====================================================================
+========================================================================
 Release 1.2: both grades on one build, the release bars and the hand-off
-=====================================================================
+========================================================================
 
 1. Run
 ======

@@ -65,8 +65,9 @@ tool rows as in release 1.1.
 ``sbl`` used the configuration of ``c5c5d1c`` and was stopped, and
 ``signoff run signoff/sbl.toml --release`` started again at 07:15 UTC from
 ``5876bd2``. When this record was written the release runs below had
-finished, and those of ``sbl``, ``sbl_eco``, ``sbl_1125`` and
-``sbl_eco_1125`` had not.
+finished, and those of ``sbl``, ``sbl_eco`` and ``sbl_eco_1125`` had not.
+``sbl_1125`` fails the release bars on the five items of the test
+``aging`` that its sign-off lists as open.
 
 .. code-block:: text
 
@@ -74,6 +75,7 @@ finished, and those of ``sbl``, ``sbl_eco``, ``sbl_1125`` and
    SIGNOFF PASS sbl_way_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS sbl_way_1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS sbl_way_eco_1125: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL sbl_1125 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, faults
 
 4. Figures
 ==========

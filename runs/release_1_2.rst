@@ -158,5 +158,44 @@ The README's section "Release 1.2" compares every figure with release 1.1.
 ==============
 
 The sign-off was not run on the hand-off files. The typical-only SRAM views
-make every figure through a memory an estimate. Why the partition built to
-889 ps takes 134 more hold buffers than release 1.1 was not traced.
+make every figure through a memory an estimate.
+
+7. Hold buffers of the partition against release 1.1
+====================================================
+
+The partition built to 889 ps has 623 hold buffers, 134 more than release
+1.1's 489 (both under the limit of 785). ``scripts/hold_trace.tcl`` ran in
+the layout tool's shell on the routed databases of both release builds
+(``6_finish`` of ``sbl_way`` in the builds of runs ``release_1_1`` and
+``release_1_2``). It walks each hold buffer back through its chain to the
+chain's source and counts the registers by threshold voltage.
+
+==============================  ===========  ===========  =======
+Hold buffers by source          release 1.1  release 1.2  change
+==============================  ===========  ===========  =======
+read-data registers ``rd_data``           0           96      +96
+other registers                           8            1       -7
+input ports                             480          525      +45
+logic                                     1            1        0
+total                                   489          623     +134
+registers in LVT                         25          158     +133
+registers in RVT                      1,263        1,141     -122
+registers in SLVT                        46           35      -11
+==============================  ===========  ===========  =======
+
+- The 96 new buffers behind registers all sit on scan-shift paths from a
+  read-data register's output to the next register's scan input, in the
+  same clock leaf. Release 1.1 had the 128 ``rd_data`` registers in RVT;
+  at 889 ps the flow's setup repair took all 128 to LVT (the SRAM read to
+  compare path), whose faster clock-to-output leaves the shift path to its
+  neighbour under the hold margin at the fast corner. The cause is the
+  889 ps read path, not the scan order, which is stitched by clock leaf as
+  in release 1.1.
+- The 45 more buffers behind input ports serve the same endpoints as in
+  release 1.1 (128 ``acc_wdata``, 98 ``srch_key`` and 8 ``acc_row``
+  registers, with the same minimum budgets): the chains are longer
+  (``acc_wdata`` 231 to 250 buffers, ``srch_key`` 177 to 193, ``acc_row``
+  8 to 16). The partition's mean register latency at the fast corner rose
+  from 122.2 to 123.9 ps (the views' latency files); the per-endpoint
+  cause of the rest was not traced.
+

@@ -64,18 +64,33 @@ tool rows as in release 1.1.
 ``make -k -j3 release SIGNOFF_JOBS=5`` started at 06:32 UTC. Its run of
 ``sbl`` used the configuration of ``c5c5d1c`` and was stopped, and
 ``signoff run signoff/sbl.toml --release`` started again at 07:15 UTC from
-``5876bd2``. When this record was written the release runs below had
-finished, and those of ``sbl``, ``sbl_eco`` and ``sbl_eco_1125`` had not.
-``sbl_1125`` fails the release bars on the five items of the test
-``aging`` that its sign-off lists as open.
+``5876bd2``. The session ended before the runs of ``sbl``, ``sbl_eco`` and
+``sbl_eco_1125`` finished. In the next session, on the same build and from
+the same checkout at ``5876bd2``, the three ran again side by side from
+07:52 UTC (``signoff run signoff/NAME.toml -j 5 --release --out
+build/release/NAME``) and ended by 08:31 UTC. ``sbl_1125`` fails the
+release bars on the five items of the test ``aging`` that its sign-off lists
+as open, and ``sbl_eco`` and ``sbl_eco_1125`` on their frozen check and the
+four goals that rest on it, which stopped again with "frozen.start is the
+final layout itself" (the sign-off's version 1.6d; the top's DEF of the ECO
+build equals the frozen one byte for byte). A trial configuration that
+named the frozen top's database in place of its DEF could not be read by the
+sign-off (a database schema newer than its own), and was not kept.
 
 .. code-block:: text
 
    SIGNOFF PASS sbl_way: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sbl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS sbl_way_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL sbl_eco (not signed off): 29 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults
    SIGNOFF PASS sbl_way_1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   SIGNOFF PASS sbl_way_eco_1125: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF FAIL sbl_1125 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS sbl_way_eco_1125: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL sbl_eco_1125 (not signed off): 29 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults
+
+The release bars of the 941 ps grade pass on the release layout at both
+levels (``sbl_way``, ``sbl``), and so do those of the ECO partition at both
+grades. The top's 889 ps grade stays open.
 
 4. Figures
 ==========

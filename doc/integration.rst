@@ -17,7 +17,7 @@ function, registers and resets are given in the Burdock-SBL specification and
 its ports in the Burdock-SBL interface specification.
 
 Both levels are signed off at both grades in run ``release_1_2``, the run of
-release 1.2 on commit ``c5c5d1c``, which built both levels, frozen and ECO,
+release 1.2 on commit ``072fc4b``, which built both levels, frozen and ECO,
 from an empty build folder. Release 1.2 has the RTL and the ECO of releases
 1.0 and 1.1, on a layout built to 889 ps. The top's sign-off at 889 ps is
 open on one testbench run (run ``grade_1125_aging``). The block is handed
@@ -663,7 +663,7 @@ of the Burdock-SBL specification (section "Partition minimum budgets"), with
 ``BUFx4_ASAP7_75t_R`` as the driver and 4 fF as the load in the partition's
 own closure.
 
-In run ``release_1_2`` (commit ``c5c5d1c``) the target built the 24 files,
+In run ``release_1_2`` (commit ``072fc4b``) the target built the 24 files,
 the functional constraints of both grades among them, from the release
 build and then ran
 ``make handoff-check``. The ECO partition's abstract equals the frozen one
@@ -715,7 +715,7 @@ Top with the ECO partition, port registers from their mean     11.0 ps (SS), 13.
 Top, mean register latency in the hand-off latency files       300.3 ps (SS), 195.1 ps (FF)
 Static IR drop of each level and added, ECO layouts            0.30% and 2.13%, 2.43%; 0.32% and 2.25%, 2.57% at 889 ps
 Power with the workload, ECO layouts (estimate)                59.6 mW a partition, 263.5 mW; 63.1 and 278.8 mW at 889 ps
-SHA-256 of the released ``manifest.sha256``                    ``2761d89e762b647300c2b67455605766c96d1104b4d446b533e28d4d3d3cc68f``
+SHA-256 of the released ``manifest.sha256``                    ``b29927f59514fcf18c927a38b407c29adf2a0588ceee5e5712a9e009f31c90b8``
 =============================================================  ====================================================================
 
 The ECO changes 0 cells and reroutes 4 nets in each partition, 16 for the

@@ -5,37 +5,53 @@ Release 1.2: both grades on one build, the release bars and the hand-off
 1. Run
 ======
 
-Release 1.2 is commit ``c5c5d1c``. In a clean checkout of that commit, whose
-build folder started empty, these ran one after the other from 05:17 UTC:
+Release 1.2 is commit ``072fc4b``. In a clean checkout of that commit, whose
+build folder started empty, these ran one after the other from 08:33 UTC:
 
 .. code-block:: text
 
-   make -k sbl_way-gds sbl_way-views sbl-gds      05:17 to 05:25 UTC, exit 0
+   make -k sbl_way-gds sbl_way-views sbl-gds      08:33 to 08:39 UTC, exit 0
    make -k eco-sources synth-sbl_way_eco \
-        sbl_way_eco-gds sbl_way_eco-views sbl_eco-gds   05:25 UTC, exit 0
-   make -k -j2 signoff SIGNOFF_JOBS=7             05:25 to 06:32 UTC, exit 2 (sbl, section 2)
-   make -k -j3 release SIGNOFF_JOBS=5             from 06:32 UTC (section 3)
+        sbl_way_eco-gds sbl_way_eco-views sbl_eco-gds   08:39 UTC, exit 0
+   make -k -j2 signoff SIGNOFF_JOBS=7             08:39 to 09:52 UTC, exit 0
+   make -k -j3 release SIGNOFF_JOBS=5             09:52 to 11:28 UTC, exit 2 (section 3)
+   make handoff                                   11:28 UTC, exit 0
+   make sbl-picture sbl_way-picture               11:28 UTC, exit 0
 
 The layout targets are the ones that ``make signoff`` builds first. They
 ran ahead of it so that ``make -j2`` could run two sign-off configurations
 at a time without racing in synthesis, as an earlier attempt had
 (``runs/grade_1125_trials.rst``, section 5). ``make signoff`` then ran the
 ECO's directed test at both grades, ``signoff run --record`` on all eight
-configurations, the equivalence proof of the ECO partition and, for the ECO
-build, the own checks and flat timing at both grades.
+configurations, the equivalence proof of the ECO partition, the own checks
+and flat timing of the frozen and of the ECO build at both grades. ``make
+release`` fails, as it must, on the three top configurations whose sign-off
+is open (section 3).
 
-The top's sign-off at 941 ps (``sbl``) failed its power goal with 277.38 mW,
-because its configuration named no report for the partition and the
-sign-off took the partition's 889 ps run (63.10 mW a copy) instead of its
-941 ps run. Commit ``5876bd2`` names the 941 ps report, as ``sbl_eco`` and
-the 889 ps configurations already did, and changes nothing else. On the same
-build, from that commit, ``signoff run signoff/sbl.toml --record`` ran
-again, and the frozen build's own checks and flat timing, which ``make
-signoff`` skips after a failed configuration, ran by hand (``make
-flat-timing``, ``make floorplan-routed slvt-share hold-buffers scan-shift
-scan-shift-top reset-4state reset-grade ir-sum-1125``, then ``make ir-sum``
-on the new report). ``make handoff`` and the pictures ran beside the release
-runs at 06:42 UTC.
+1.1 The earlier build of ``c5c5d1c``
+------------------------------------
+
+The same sequence had run on commit ``c5c5d1c`` from 05:17 UTC the day
+before. There the top's sign-off at 941 ps (``sbl``) failed its power goal
+with 277.38 mW, because its configuration named no report for the partition
+and the sign-off took the partition's 889 ps run (63.10 mW a copy) instead of
+its 941 ps run. Commit ``5876bd2`` names the 941 ps report, as ``sbl_eco``
+and the 889 ps configurations already did, and changes nothing else; on the
+same build ``sbl`` was signed off again from it (SIGNOFF PASS), and the
+frozen build's own checks and flat timing, which ``make signoff`` skips after
+a failed configuration, ran by hand. The release runs of the three ECO and
+889 ps tops ended only in the next session, from 07:52 to 08:31 UTC, on the
+same build. Their verdicts were those of section 3.
+
+The run on ``072fc4b`` repeated all of it on one commit. Its routed DEFs of
+both levels equal those of the build of ``c5c5d1c`` byte for byte (the GDS
+differ in their header's date), the figures that ``--record`` wrote to
+``runs/signoff.csv`` are the same, and so are the flat timing tables and the
+own checks' figures. The hand-off manifest of that build
+(``2761d89e...``) differs from this run's only in the sums of the two GDS
+files, whose headers carry their date. Commits after ``c5c5d1c`` changed
+the top's 941 ps sign-off configuration, documents and a diagnosis script
+(``scripts/hold_trace.tcl``, section 7) only.
 
 2. Verdicts
 ===========
@@ -61,21 +77,7 @@ tool rows as in release 1.1.
 3. Release bars
 ===============
 
-``make -k -j3 release SIGNOFF_JOBS=5`` started at 06:32 UTC. Its run of
-``sbl`` used the configuration of ``c5c5d1c`` and was stopped, and
-``signoff run signoff/sbl.toml --release`` started again at 07:15 UTC from
-``5876bd2``. The session ended before the runs of ``sbl``, ``sbl_eco`` and
-``sbl_eco_1125`` finished. In the next session, on the same build and from
-the same checkout at ``5876bd2``, the three ran again side by side from
-07:52 UTC (``signoff run signoff/NAME.toml -j 5 --release --out
-build/release/NAME``) and ended by 08:31 UTC. ``sbl_1125`` fails the
-release bars on the five items of the test ``aging`` that its sign-off lists
-as open, and ``sbl_eco`` and ``sbl_eco_1125`` on their frozen check and the
-four goals that rest on it, which stopped again with "frozen.start is the
-final layout itself" (the sign-off's version 1.6d; the top's DEF of the ECO
-build equals the frozen one byte for byte). A trial configuration that
-named the frozen top's database in place of its DEF could not be read by the
-sign-off (a database schema newer than its own), and was not kept.
+``make -k -j3 release SIGNOFF_JOBS=5`` gave these verdicts.
 
 .. code-block:: text
 
@@ -87,6 +89,15 @@ sign-off (a database schema newer than its own), and was not kept.
    SIGNOFF FAIL sbl_1125 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS sbl_way_eco_1125: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF FAIL sbl_eco_1125 (not signed off): 29 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults
+
+``sbl_1125`` fails the release bars on the five items of the test ``aging``
+that its sign-off lists as open, and ``sbl_eco`` and ``sbl_eco_1125`` on
+their frozen check and the four goals that rest on it, which stopped again
+with "frozen.start is the final layout itself" (the sign-off's version
+1.6d; the top's DEF of the ECO build equals the frozen one byte for byte).
+A trial configuration that named the frozen top's database in place of its
+DEF could not be read by the sign-off (a database schema newer than its
+own), and was not kept.
 
 The release bars of the 941 ps grade pass on the release layout at both
 levels (``sbl_way``, ``sbl``), and so do those of the ECO partition at both
@@ -160,7 +171,7 @@ test failed on the frozen RTL and passed on the patched RTL in both
 testbenches, the top's at 941 and at 889 ps.
 
 ``make handoff`` built 24 files, the constraints of both grades among them,
-with manifest sum ``2761d89e762b647300c2b67455605766c96d1104b4d446b533e28d4d3d3cc68f``
+with manifest sum ``b29927f59514fcf18c927a38b407c29adf2a0588ceee5e5712a9e009f31c90b8``
 (sum of ``manifest.sha256``), and the view check passed on both levels (492
 pins and 538 shapes in the partition, 535 and 667 at the top).
 

@@ -30,16 +30,16 @@ CI_DIR  := $(BUILD)/ci
 # ----------------------------------------------------------------------------
 ci: function eco-function eco-directed eco-directed-self-test model-python sbl_way-place eq-sbl_way-synth eq-sbl_way-scan early floorplan-check
 
-# lock, design description, testbench, coverage and mutants at each level;
-# at the 889 ps grade the lock and the design description, and the lock of
-# every ECO configuration. The testbench at 889 ps runs in make signoff,
-# where its run test=aging misses one aged count (README, open items).
+# lock, design description, testbench, coverage and mutants of the top at
+# both grades and of the partition at 941 ps; the partition's testbench at
+# 889 ps; the lock of every ECO configuration. The faults of the aged count
+# run in make signoff.
 function:
 	@mkdir -p $(CI_DIR)
 	$(SIGNOFF) run signoff/sbl_way.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/sbl_way.function
 	$(SIGNOFF) run signoff/sbl.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/sbl.function
 	$(SIGNOFF) run signoff/sbl_way_1125.toml --only lock,design,bench --out $(CI_DIR)/sbl_way_1125.function
-	$(SIGNOFF) run signoff/sbl_1125.toml --only lock,design --out $(CI_DIR)/sbl_1125.function
+	$(SIGNOFF) run signoff/sbl_1125.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/sbl_1125.function
 	$(SIGNOFF) run signoff/sbl_way_eco.toml --only lock --out $(CI_DIR)/sbl_way_eco.lock
 	$(SIGNOFF) run signoff/sbl_eco.toml --only lock --out $(CI_DIR)/sbl_eco.lock
 	$(SIGNOFF) run signoff/sbl_way_eco_1125.toml --only lock --out $(CI_DIR)/sbl_way_eco_1125.lock

@@ -101,7 +101,8 @@ bump-sources-eco:
 # ----------------------------------------------------------------------------
 # The test "static" of the patched testbenches, in the top's and in the
 # partition's, must fail on the frozen RTL and pass on the patched RTL.
-# build/eco/directed/results.txt records the four runs.
+# build/eco/directed/results.txt records the eight runs, both testbenches
+# at both speed grades.
 eco-directed: eco-sources
 	scripts/eco_directed.sh $(ECO_DIR)/directed $(ECO_SRC)
 

@@ -6,11 +6,11 @@
 #
 # Runs the patched testbenches' test "static" (static bindings across the
 # lease limit and the epoch wrap, read by the aging pass) in the four-state
-# simulator, in the top's testbench and in the partition's own, once on the
-# frozen RTL (rtl/) and once on the patched RTL (ECO_SRC/rtl). The test must
-# fail on the frozen RTL with a bench failure, not a build error, and pass
-# on the patched RTL. WORK/results.txt gives each run's verdict and first
-# error.
+# simulator, in the top's testbench and in the partition's own, each at
+# 941 and at 889 ps, once on the frozen RTL (rtl/) and once on the patched
+# RTL (ECO_SRC/rtl). The test must fail on the frozen RTL with a bench
+# failure, not a build error, and pass on the patched RTL. WORK/results.txt
+# gives each run's verdict and first error.
 #
 # --self-test gives the patched RTL in place of the frozen one to the
 # partition's run, so that the frozen expectation meets a pass, and the
@@ -56,9 +56,11 @@ way_list "$eco_src/rtl" "$work/way.eco.f"
 top_list "$root/rtl" "$work/top.frozen.f"
 top_list "$eco_src/rtl" "$work/top.eco.f"
 cp "$work/top.frozen.f" "$work/top.frozen.889.f"
+cp "$work/way.frozen.f" "$work/way.frozen.889.f"
+cp "$work/way.eco.f" "$work/way.eco.889.f"
 cp "$work/top.eco.f" "$work/top.eco.889.f"
 
-# The runs go side by side, the top's at both speed grades.
+# The runs go side by side, both benches at both speed grades.
 run() {  # NAME TOP PLUSARG...
   name=$1
   top=$2
@@ -71,9 +73,11 @@ if [ "$self_test" = "--self-test" ]; then
   runs="way.frozen"
   run way.frozen sbl_way_tb +test=static +seed=12
 else
-  runs="way.frozen way.eco top.frozen top.eco top.frozen.889 top.eco.889"
+  runs="way.frozen way.eco way.frozen.889 way.eco.889 top.frozen top.eco top.frozen.889 top.eco.889"
   run way.frozen sbl_way_tb +test=static +seed=12 &
   run way.eco sbl_way_tb +test=static +seed=12 &
+  run way.frozen.889 sbl_way_tb +test=static +seed=12 +period_ns=0.889 &
+  run way.eco.889 sbl_way_tb +test=static +seed=12 +period_ns=0.889 &
   run top.frozen sbl_tb +test=static +seed=13 +period_ns=0.941 &
   run top.eco sbl_tb +test=static +seed=13 +period_ns=0.941 &
   run top.frozen.889 sbl_tb +test=static +seed=13 +period_ns=0.889 &

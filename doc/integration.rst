@@ -16,11 +16,14 @@ of the hardened partition ``sbl_way`` with eight SRAM banks each. Its
 function, registers and resets are given in the Burdock-SBL specification and
 its ports in the Burdock-SBL interface specification.
 
-Both levels are signed off at both grades in run ``release_1_2``, the run of
-release 1.2 on commit ``072fc4b``, which built both levels, frozen and ECO,
-from an empty build folder. Release 1.2 has the RTL and the ECO of releases
-1.0 and 1.1, on a layout built to 889 ps. The top's sign-off at 889 ps is
-open on one testbench run (run ``grade_1125_aging``). The block is handed
+Both levels are signed off at both grades in run ``release_1_3``, the run of
+release 1.3 on commit ``2aab8ef``, which built both levels, frozen and ECO,
+from an empty build folder. Release 1.3 has the RTL, the ECO and the layouts
+of release 1.2 (routed DEFs equal byte for byte), built to 889 ps, and a
+corrected top testbench, with which the top's sign-off at 889 ps passes as
+the one at 941 ps does. Run ``release_1_3`` gave every figure of run
+``release_1_2`` again, so the figures below still name the run that first
+gave them. The block is handed
 over with a metal-only ECO in the partition, after which static bindings
 ignore lease age. The ECO keeps the partition's outline and pins, and the
 top's own database is unchanged. Every figure below names the run that gave
@@ -663,7 +666,7 @@ of the Burdock-SBL specification (section "Partition minimum budgets"), with
 ``BUFx4_ASAP7_75t_R`` as the driver and 4 fF as the load in the partition's
 own closure.
 
-In run ``release_1_2`` (commit ``072fc4b``) the target built the 24 files,
+In run ``release_1_3`` (commit ``2aab8ef``) the target built the 24 files,
 the functional constraints of both grades among them, from the release
 build and then ran
 ``make handoff-check``. The ECO partition's abstract equals the frozen one
@@ -715,7 +718,7 @@ Top with the ECO partition, port registers from their mean     11.0 ps (SS), 13.
 Top, mean register latency in the hand-off latency files       300.3 ps (SS), 195.1 ps (FF)
 Static IR drop of each level and added, ECO layouts            0.30% and 2.13%, 2.43%; 0.32% and 2.25%, 2.57% at 889 ps
 Power with the workload, ECO layouts (estimate)                59.6 mW a partition, 263.5 mW; 63.1 and 278.8 mW at 889 ps
-SHA-256 of the released ``manifest.sha256``                    ``b29927f59514fcf18c927a38b407c29adf2a0588ceee5e5712a9e009f31c90b8``
+SHA-256 of ``manifest.sha256``, run ``release_1_3``            ``add197e21a788465dfd1537a8cc790c9bd0401b8736e1801708dcc06277f2b23``
 =============================================================  ====================================================================
 
 The ECO changes 0 cells and reroutes 4 nets in each partition, 16 for the

@@ -67,3 +67,16 @@ CNT_AGED between the sure and the possible counts). With it, ``aging``
 passed at 0.889 ns with seeds 1 to 5 and at the four other periods, and
 ``stash`` passed at 0.889 and 0.941 ns. Other tests and seeds were not run
 with the sketch.
+
+4. Release 1.3
+==============
+
+Release 1.3 corrected the top's testbench as sketched above, but without
+the range between sure and possible counts: the scoreboard learns a key's
+place from EXPIRED verdicts as from HIT, an ADDED over a key last seen
+expired at that slot retires it without an aged count, and only a key that
+an add may have overwritten where no port showed it may be missing from
+``CNT_AGED``, a number that every run prints (``AGED UNSEEN``). A directed
+step at the end of ``test=aging`` builds this record's case in every run.
+``runs/release_1_3.rst`` gives the runs. The five rows of ``sbl_1125`` were
+taken out of ``signoff/pending``.

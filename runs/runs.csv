@@ -117,3 +117,24 @@ release_1_2,sbl_1125,sign-off,52.6,0.0,7.9,,0,3884.7
 release_1_2,sbl_eco,sign-off,104.6,0.0,7.9,,0,3884.7
 release_1_2,sbl_eco_1125,sign-off,52.6,0.0,7.9,,0,3884.7
 release_1_2,sbl,sign-off,104.6,0.0,7.9,,0,3884.7
+release_1_3,sbl_way,placement,54.4,0.0,-11.8,,,1128.1
+release_1_3,sbl_way,global route,45.8,0.0,-11.2,11,,1128.1
+release_1_3,sbl_way,clock tree,30.2,0.0,8.7,,,1177.7
+release_1_3,sbl_way,detailed route,33.4,0.0,8.4,0,,1180.4
+release_1_3,sbl_way,eco,33.4,0.0,8.4,,,1180.4
+release_1_3,sbl_way,finish,33.3,0.0,8.4,,0,1180.4
+release_1_3,sbl,placement,59.6,0.0,-6.2,,,3757.8
+release_1_3,sbl,global route,32.4,0.0,-6.2,112,,3757.8
+release_1_3,sbl,clock tree,21.0,0.0,8.3,,,3863.7
+release_1_3,sbl,detailed route,22.3,0.0,-11.5,0,,3881.4
+release_1_3,sbl,eco,22.3,0.0,8.3,,,3884.7
+release_1_3,sbl,finish,22.3,0.0,8.3,,0,3884.7
+release_1_3,sbl_way_eco,eco,33.3,0.0,8.4,,0,1180.4
+release_1_3,sbl_way,sign-off,120.9,0.0,8.0,,0,1180.4
+release_1_3,sbl_way_1125,sign-off,68.9,0.0,8.0,,0,1180.4
+release_1_3,sbl_way_eco,sign-off,117.0,0.0,8.0,,0,1180.4
+release_1_3,sbl_way_eco_1125,sign-off,65.0,0.0,8.0,,0,1180.4
+release_1_3,sbl_1125,sign-off,52.6,0.0,7.9,,0,3884.7
+release_1_3,sbl_eco,sign-off,104.6,0.0,7.9,,0,3884.7
+release_1_3,sbl_eco_1125,sign-off,52.6,0.0,7.9,,0,3884.7
+release_1_3,sbl,sign-off,104.6,0.0,7.9,,0,3884.7

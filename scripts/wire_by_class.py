@@ -6,7 +6,9 @@
 a scan input), clock (a net that loads a register, gate or macro clock pin),
 nets driven by setup or hold buffers of the layout's repairs, port nets and
 the rest. Wire length is the sum of the routed segments' lengths (vias
-count zero)."""
+count zero). With --hpwl, a placed DEF's nets are measured instead by the
+half perimeter of their pins' box, each cell's pins taken at the cell's
+origin: an estimate to compare layouts before routing, not a wire length."""
 import argparse
 import re
 import sys
@@ -33,8 +35,35 @@ def net_class(name, pins):
     return "other"
 
 
-def lengths(path):
+
+
+def places(text, section):
+    start = text.index(f"\n{section} ")
+    end = text.index(f"\nEND {section}", start)
+    found = {}
+    for chunk in re.split(r"\n\s*(?=- )", text[start:end])[1:]:
+        match = re.match(r"-\s+(\S+).*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", chunk, re.S)
+        if match:
+            found[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    return found
+
+
+def hpwl(pins, cells, ports):
+    xs, ys = [], []
+    for inst, pin in pins:
+        where = ports.get(pin) if inst == "PIN" else cells.get(inst)
+        if where is None:
+            raise ValueError(f"no placement for {inst} {pin}")
+        xs.append(where[0])
+        ys.append(where[1])
+    return (max(xs) - min(xs)) + (max(ys) - min(ys)) if xs else 0.0
+
+
+def lengths(path, estimate=False):
     text = open(path).read()
+    if estimate:
+        cells = places(text, "COMPONENTS")
+        ports = places(text, "PINS")
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     start = text.index("\nNETS ")
     end = text.index("\nEND NETS", start)
@@ -58,6 +87,8 @@ def lengths(path):
             ny = last[1] if y == "*" else float(y)
             total += abs(nx - last[0]) + abs(ny - last[1])
             last = (nx, ny)
+        if estimate:
+            total = hpwl(pins, cells, ports)
         label = net_class(name, pins)
         totals[label] = totals.get(label, 0.0) + total / units
         counts[label] = counts.get(label, 0) + 1
@@ -67,13 +98,15 @@ def lengths(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("defs", nargs="+", help="LABEL=FILE.def")
+    parser.add_argument("--hpwl", action="store_true",
+                        help="half-perimeter estimate from placement, for unrouted layouts")
     args = parser.parse_args()
     results = []
     for item in args.defs:
         label, _, path = item.partition("=")
         try:
-            results.append((label, *lengths(path)))
-        except (OSError, ValueError, AttributeError) as error:
+            results.append((label, *lengths(path, args.hpwl)))
+        except (OSError, ValueError, AttributeError, KeyError) as error:
             print(f"FAIL {path}: {error}")
             return 1
     classes = sorted({key for _, totals, _ in results for key in totals})

@@ -18,7 +18,13 @@ foreach {from to} $port_paths {
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
+# The chains stay out of it: they would pull each flop towards its neighbours
+# in a chain order that the tree stage replaces, away from its logic.
+set scan_stage apart
+source $flow_dir/scan_stitch.tcl
 global_placement -timing_driven -routability_driven -density $place_density
+set scan_stage place_again
+source $flow_dir/scan_stitch.tcl
 if {$spare_anchor ne ""} {
   source $flow_dir/spare_cells.tcl
 }

@@ -90,8 +90,9 @@ estimate_parasitics -placement
 # Timing repair
 # ----------------------------------------------------------------------------
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
+repair_setup
+relax_register_vt $register_vt_floor
+repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 check_cell_placement

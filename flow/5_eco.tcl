@@ -33,7 +33,7 @@ if {$hold_before < $eco_hold_margin} {
   }
 
   global_route -start_incremental
-  repair_timing -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin {*}$hold_repair_options
+  repair_hold $eco_hold_margin
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -34,7 +34,7 @@ route_globally $build/reports/5_route.congestion.rpt
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 
 # The layout is built to the faster grade, and the slower grade keeps the
 # power goals of release 1.0. Paths with setup slack beyond the recovery
@@ -46,7 +46,7 @@ if {$power_recovery > 0} {
   repair_timing -recover_power $power_recovery -setup_margin $power_recovery_margin
   repair_design -slew_margin $power_recovery_slew_margin
 }
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
+repair_hold $hold_margin
 
 # Inputs that still meet logic directly get their own buffer. In the
 # partition these are the ones that need no hold buffer, such as cfg_seed.
@@ -57,6 +57,31 @@ global_connect
 
 set overflow [route_globally $build/reports/5_route.congestion.rpt]
 estimate_parasitics -global_routing
+
+# The hold repair above priced the wires of the first global route, which
+# the second one moves (at the top in trial t7 of release 1.4, a scan input's
+# path went from +12.6 to -10.3 ps). Ends that fall under the hold margin on
+# the second route are repaired on it, and only the nets that the repair
+# touches are routed again.
+if {[worst_slack -min] < $hold_margin} {
+  global_route -start_incremental
+  repair_hold $hold_margin
+  detailed_placement
+  check_cell_placement
+  global_connect
+  set text ""
+  with_output_to_variable text { global_route -end_incremental }
+  puts -nonewline $text
+  # The router prints no usage table for an incremental route, so the
+  # overflow of these nets is not measured here; the detailed route's
+  # violation count (the drc figure) stands for it.
+  if {[regexp {Total\s+\d+\s+\d+\s+[\d.]+%} $text]} {
+    set overflow [expr {max($overflow, [route_overflow $text])}]
+  } else {
+    puts "global route: the incremental route's overflow is not reported by the router"
+  }
+  estimate_parasitics -global_routing
+}
 report_timing_paths 5_grt
 
 # Detailed routing starts only from a clean global route with timing close

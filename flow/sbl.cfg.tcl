@@ -167,6 +167,16 @@ set input_port_buffer BUFx4f_ASAP7_75t_SL
 set port_paths      {rst_n lrn_ready}
 set port_path_depth 0.540
 set setup_margin     5.0
+# A register leaves LVT or SLVT for RVT after the tree where its setup
+# slack stays at this floor (ps) or above (relax_register_vt in setup.tcl);
+# the floor keeps the routing stage's loss covered.
+set register_vt_floor 50.0
+# Delay cells for the hold repair (repair_hold and repair_setup in setup.tcl)
+set hold_delay_cells {*/HB*xp67_ASAP7_75t_*}
+# The setup repair leaves them alone here: in trial t5 of release 1.4 it
+# took 272 of them as its own buffers, and the detailed route of two north
+# pins did not converge.
+set setup_repair_delay_cells 0
 set hold_margin      8.0
 set eco_hold_margin  8.0
 

@@ -121,6 +121,15 @@ set input_port_buffer BUFx2_ASAP7_75t_R
 set port_paths      {}
 set port_path_depth 0.540
 set setup_margin     5.0
+# A register leaves LVT or SLVT for RVT after the tree where its setup
+# slack stays at this floor (ps) or above (relax_register_vt in setup.tcl);
+# the floor keeps the routing stage's loss covered.
+set register_vt_floor 50.0
+# Delay cells for the hold repair (repair_hold and repair_setup in setup.tcl)
+set hold_delay_cells {*/HB*xp67_ASAP7_75t_*}
+# The setup repair after the tree may use them too. In trial t6 of release
+# 1.4, without them, the global route overflowed by one track.
+set setup_repair_delay_cells 1
 set hold_margin      8.0
 set eco_hold_margin  8.0
 

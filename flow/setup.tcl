@@ -97,7 +97,7 @@ proc buffer_lone_inputs {cell} {
     if {[$term getName] in [dict keys $::port_paths]} continue
     set loads [$net getITerms]
     if {![llength $loads]} continue
-    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
     set pins {}
     foreach iterm $loads {
       lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -109,6 +109,77 @@ proc buffer_lone_inputs {cell} {
     set_dont_touch $buffers
   }
   puts "input buffers: [llength $buffers] added"
+}
+
+# The delay cells of hold_delay_cells (level settings) are free for the hold
+# repair, and at a level with setup_repair_delay_cells set for the setup
+# repair after the tree too, whose moves also mend the hold misses they
+# cause; elsewhere they stay barred, as the platform bars them. A chain of
+# buffers on a hold path that one delay cell can replace adds cells, not
+# delay.
+proc with_delay_cells {script} {
+  set cells [get_lib_cells $::hold_delay_cells]
+  unset_dont_use $cells
+  set code [catch {uplevel 1 $script} result options]
+  set_dont_use $cells
+  return -options $options $result
+}
+
+proc repair_setup {} {
+  if {$::setup_repair_delay_cells} {
+    with_delay_cells {
+      repair_timing -setup -setup_margin $::setup_margin
+    }
+  } else {
+    repair_timing -setup -setup_margin $::setup_margin
+  }
+}
+
+proc repair_hold {margin} {
+  with_delay_cells {
+    repair_timing -hold -setup_margin $::setup_margin -hold_margin $margin {*}$::hold_repair_options
+  }
+}
+
+# Registers that synthesis put in a faster flavour than their paths need go
+# back to RVT once the tree stands, ahead of the hold repair: a faster
+# register's clock-to-output shortens every hold path from it too (in release
+# 1.3's partition, 96 hold buffers stood between the 128 read-data registers,
+# which synthesis at 889 ps had made LVT, and the rd_data outputs). Each
+# register in LVT or SLVT is tried in RVT, in name order, and keeps RVT only
+# if the worst setup slack at its data input and at its output, over the
+# corners, stays at or above the floor (ps); otherwise it goes back.
+proc relax_register_vt {floor} {
+  set tried 0
+  set relaxed 0
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(SDFH|DFFH)\w*_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  foreach name [lsort $names] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R} rvt
+    set pins [get_pins -of_objects $cell -filter "direction == output"]
+    lappend pins {*}[get_pins -quiet $name/D]
+    incr tried
+    replace_cell $cell $rvt
+    set worst ""
+    foreach pin $pins {
+      set slack [get_property $pin slack_max]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq "" || $worst < $floor} {
+      replace_cell $cell $master
+    } else {
+      incr relaxed
+    }
+  }
+  puts "register flavours: $relaxed of $tried LVT and SLVT registers back in RVT"
 }
 
 proc write_stage {name} {

@@ -30,12 +30,12 @@ since its build is no longer at hand.
 
 Routed wire of the nets that load a scan input (``SI``), in um:
 
-==============  ===========  ===========  ===========  ==========
-Level           Release 1.0  Release 1.1  Release 1.3  Nets
-==============  ===========  ===========  ===========  ==========
-top             27,276       67,180       67,644       6,740
-partition       not measured 13,755       13,304       1,330
-==============  ===========  ===========  ===========  ==========
+==============  =============  ===========  ===========  ==========
+Level           Release 1.0    Release 1.1  Release 1.3  Nets
+==============  =============  ===========  ===========  ==========
+top             27,276         67,180       67,644       6,740
+partition       not measured   13,755       13,304       1,330
+==============  =============  ===========  ===========  ==========
 
 The class counts a whole net that loads a scan input, and a scan flop
 (``SDFHx1``, output ``QN`` only) drives its logic and the next scan input
@@ -96,17 +96,17 @@ then the slow corner, which binds.
 
 Fast corner:
 
-================  ===  ======  ============  ============  =============  =============  ===========
-Group             n    budget  launch 1.1    launch 1.3    latency 1.1    latency 1.3    buffers
-================  ===  ======  ============  ============  =============  =============  ===========
-``acc_wdata``     128  19      148.6         152.3         147.8          149.4          231 / 250
-``srch_key``      98   19      148.6         152.3         147.1          150.4          177 / 193
-``acc_row``       8    28      157.6         161.3         148.6          151.4          8 / 16
-``cfg_epoch``     8    26      155.6         159.3         147.1          150.3          16 / 16
-``cfg_lease_lim`` 8    27      156.6         160.3         147.2          150.2          16 / 16
-``scan_in``       8    0       129.6         133.3         151.2          154.0          25 / 24
-others (6)        6    20-38                                                           8 / 10
-================  ===  ======  ============  ============  =============  =============  ===========
+===================  ===  ======  ==========  ==========  ===========  ===========  =========
+Group                n    budget  launch 1.1  launch 1.3  latency 1.1  latency 1.3  buffers
+===================  ===  ======  ==========  ==========  ===========  ===========  =========
+``acc_wdata``        128  19      148.6       152.3       147.8        149.4        231 / 250
+``srch_key``         98   19      148.6       152.3       147.1        150.4        177 / 193
+``acc_row``          8    28      157.6       161.3       148.6        151.4        8 / 16
+``cfg_epoch``        8    26      155.6       159.3       147.1        150.3        16 / 16
+``cfg_lease_limit``  8    27      156.6       160.3       147.2        150.2        16 / 16
+``scan_in``          8    0       129.6       133.3       151.2        154.0        25 / 24
+others (6)           6    20-38                                                     7 / 10
+===================  ===  ======  ==========  ==========  ===========  ===========  =========
 
 Hold slack before repair (mean, worst), fast and slow corner:
 

@@ -38,6 +38,10 @@ Trial       Change (each on top of the ones above it, except where said)
             the second global route where that route leaves an end under the hold
             margin (top only, on ``t7``'s partition)
 ``t9``      ``t8`` in the partition; ``t10`` the top on ``t9``'s partition
+``t11``     after the release run: ``t10`` with each chain's leaves ordered by a
+            price of distance plus 2 um for each ps by which a leaf's mean clock
+            arrival (late, slow corner, read after the tree) lies after the one
+            before it; the top only, on ``t9``'s partition; not adopted
 ==========  ========================================================================
 
 2. Scan order at the top
@@ -70,7 +74,8 @@ Trial       tree, scan      tree, logic     routed, scan      hold buffers
   DEF differs from release 1.3's only in the names of the scan outputs'
   nets).
 - The chains change clock leaf 275 times at the top in ``t5`` against 321
-  in release 1.3.
+  in release 1.3 (292 leaves); in ``t10`` the top's tree has 401 leaves and
+  the chains change leaf 399 times.
 - The three orders miss the 34,000 um target, and no order can meet it: the
   logic's part of these nets alone is 35,703 um at the tree in the best
   trial.
@@ -94,11 +99,14 @@ Trial       hold   from ports   from regs.  logic  scan (um)      registers
   of the 193 LVT and SLVT registers went back to RVT, the 128 ``rd_data``
   registers among them, and the buffers behind registers fell from 97 to 53.
   The rest stand on the ``rd_data`` output paths, whose fast-corner slack
-  sits at the 8 ps margin (mean +9.0 ps before repair in ``t5``, +19.5 ps
-  in release 1.1): release 1.1's constraints took an ``rd_data`` register
-  as the mean's reference pin, whose clock path the output registers share
-  (17.0 ps of common-path credit), and the later builds a bank register
-  (11.6 ps).
+  sits at the 8 ps margin: with the hold buffers removed and the placement
+  estimate, 54 of the 128 outputs read under 8 ps in ``t5`` (mean +9.0 ps)
+  and 6 in release 1.1 (mean +19.5 ps). The output budgets count from a
+  reference register at the registers' mean arrival, which the constraints'
+  helper picks. In release 1.1 that was an ``rd_data`` register
+  (``rd_data[108]``), whose clock path the output registers share, with
+  17.0 ps of common-path credit on ``rd_data[14]``'s path; in ``t5`` it is
+  a bank register (``c4_bank[0]``), with 11.6 ps.
 - ``t4`` with the delay cells: one cell a chain (``HB2xp67`` on most input
   bits). The buffers were counted as sourced by logic because the route
   stage then put an input buffer ahead of every delay cell: its rule took
@@ -142,6 +150,42 @@ hold slack (ps)       +8.4            +8.4            +8.3            +8.2
 detailed route        clean           clean           clean           clean
 ====================  ==============  ==============  ==============  ==============
 
+Before the release run, ``signoff run --only slack,electrical,clocks`` on
+this layout at 889 ps passed at both levels: setup +75.8 ps and hold +8.7 ps
+in the partition (``sbl_way_1125``), setup +16.1 ps and hold +7.7 ps at the
+top (``sbl_1125``, against +52.6 and +7.9 ps in release 1.3), and
+``make flat-timing-grade`` at 889 ps passed with +38.9 ps setup and +8.8 ps
+hold (+32.6 and +8.4 ps in release 1.3).
+
+The top's worst setup path at 889 ps is now ``lrn_valid`` to
+``u_lrn_queue.level_q[5]``, an input with a 420 ps budget. Timed by the
+layout tool on each release's routed top with its own extraction, it reads
++105.8 ps in release 1.3 and +16.3 ps here: its data path from the input
+pin takes 310.4 ps against 232.8 ps, with ten cells behind the input buffer
+against eight and mostly RVT cells where release 1.3's had SLVT and LVT ones
+(the setup repair maps the cone anew on the new placement and stops at its
+5 ps margin), and its capture clock arrives 14.5 ps earlier. Release 1.3's
+worst path, ``u_learn.u_stash.g_entry[3].stamp_q[0]`` to
+``u_learn.aged_pending[3]``, was internal.
+
 The top's scan wire misses its 34,000 um target in all three orders tried
 (``t1``, ``t2`` and ``t3``, section 2); the sign-off figures of this layout are
 in ``runs/release_1_4.rst``.
+
+6. After the release run: shift paths at the top
+================================================
+
+Release 1.4's top holds 80 hold buffers on shift paths (a chain of hold
+buffers that ends only at scan inputs) against 49 in release 1.3, 73 of them
+on links between two clock leaves. On such a link in the release build,
+``u_keybuild.c1_tag[12]`` to ``u_learn.u_search.tag_index[1][0]``, the
+capture clock arrives 38.8 ps after the launch clock at the fast corner
+(12.9 ps of it credited back as common path), and one ``BUFx4`` of 20.4 ps
+gives +14.4 ps. Trial ``t11`` priced each link between leaves by their mean
+arrival, so that a chain would rather step to an earlier-clocked leaf. Its
+routed top has 84 hold buffers on shift paths (74 between leaves) and 194
+in all, with 49,512 um of scan wire and the detailed route clean; the
+setup slack of the flow rose from +16.3 to +20.8 ps. The price on a leaf's
+mean arrival did not lower the count, and the trial was not adopted. A
+price on the arrival of the very flops at each end of a link, or slices cut
+along the clock tree's branches rather than by location, were not tried.

@@ -138,3 +138,24 @@ release_1_3,sbl_1125,sign-off,52.6,0.0,7.9,,0,3884.7
 release_1_3,sbl_eco,sign-off,104.6,0.0,7.9,,0,3884.7
 release_1_3,sbl_eco_1125,sign-off,52.6,0.0,7.9,,0,3884.7
 release_1_3,sbl,sign-off,104.6,0.0,7.9,,0,3884.7
+release_1_4,sbl_way,placement,68.4,0.0,-11.5,,,1120.3
+release_1_4,sbl_way,global route,49.1,0.0,-11.2,22,,1120.3
+release_1_4,sbl_way,clock tree,24.2,0.0,8.1,,,1152.8
+release_1_4,sbl_way,detailed route,30.7,0.0,7.0,0,,1156.0
+release_1_4,sbl_way,eco,30.7,0.0,8.3,,,1156.2
+release_1_4,sbl_way,finish,30.5,0.0,8.4,,0,1156.2
+release_1_4,sbl,placement,43.3,0.0,-5.4,,,3810.5
+release_1_4,sbl,global route,37.7,0.0,-5.4,109,,3810.5
+release_1_4,sbl,clock tree,20.8,0.0,7.4,,,3850.7
+release_1_4,sbl,detailed route,16.3,0.0,5.8,0,,3885.9
+release_1_4,sbl,eco,16.3,0.0,8.2,,,3886.4
+release_1_4,sbl,finish,16.3,0.0,8.2,,0,3886.4
+release_1_4,sbl_way_eco,eco,30.5,0.0,8.4,,0,1156.2
+release_1_4,sbl_way,sign-off,127.8,0.0,8.7,,0,1156.2
+release_1_4,sbl_way_1125,sign-off,75.8,0.0,8.7,,0,1156.2
+release_1_4,sbl_way_eco,sign-off,127.4,0.0,8.7,,0,1156.2
+release_1_4,sbl_way_eco_1125,sign-off,75.8,0.0,8.7,,0,1156.2
+release_1_4,sbl,sign-off,68.1,0.0,7.6,,0,3886.4
+release_1_4,sbl_1125,sign-off,16.1,0.0,7.6,,0,3886.4
+release_1_4,sbl_eco,sign-off,68.1,0.0,7.6,,0,3886.4
+release_1_4,sbl_eco_1125,sign-off,16.1,0.0,7.6,,0,3886.4

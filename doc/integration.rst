@@ -16,19 +16,18 @@ of the hardened partition ``sbl_way`` with eight SRAM banks each. Its
 function, registers and resets are given in the Burdock-SBL specification and
 its ports in the Burdock-SBL interface specification.
 
-Both levels are signed off at both grades in run ``release_1_3``, the run of
-release 1.3 on commit ``2aab8ef``, which built both levels, frozen and ECO,
-from an empty build folder. Release 1.3 has the RTL, the ECO and the layouts
-of release 1.2 (routed DEFs equal byte for byte), built to 889 ps, and a
-corrected top testbench, with which the top's sign-off at 889 ps passes as
-the one at 941 ps does. Run ``release_1_3`` gave every figure of run
-``release_1_2`` again, so the figures below still name the run that first
-gave them. The block is handed
+Both levels are signed off at both grades in run ``release_1_4``, the run of
+release 1.4 on commit ``3525e78``, which built both levels, frozen and ECO,
+from an empty build folder. Release 1.4 has the RTL, testbench, ECO,
+constraints, outlines, pins and floorplan of release 1.3, built to 889 ps,
+with a layout that orders the scan chains anew and pads hold paths with
+delay cells (fewer hold buffers and less scan wire). The partition's
+abstract equals release 1.3's byte for byte. The block is handed
 over with a metal-only ECO in the partition, after which static bindings
 ignore lease age. The ECO keeps the partition's outline and pins, and the
 top's own database is unchanged. Every figure below names the run that gave
 it. They describe the frozen layouts, which the ECO leaves as they were
-outside the four nets that it routes again in each partition, and the
+outside the five nets that it routes again in each partition, and the
 figures of the ECO are collected in section 10.2.
 
 The main figures of the block are listed below.
@@ -40,11 +39,11 @@ Outline                             364 x 306.66 um                             
 Core clock ``clk``                  941 ps or 889 ps, by speed grade            specification
 APB clock ``pclk``                  10.0 ns, asynchronous to ``clk``            specification
 SRAM macros                         35                                          specification
-Signal pins                         533                                         run ``release_1_2``
-Cells routed                        21,382 at the top, 7,800 in each partition  run ``release_1_2``
-Sign-off setup, slow corner         +104.6 ps at 941 ps, +52.6 ps at 889 ps     run ``release_1_2``
-Sign-off hold, fast corner          +7.9 ps                                     run ``release_1_2``
-Power with the workload (estimate)  263.5 mW at 941 ps, 278.8 mW at 889 ps      run ``release_1_2``
+Signal pins                         533                                         run ``release_1_4``
+Cells routed                        21,440 at the top, 7,497 in each partition  run ``release_1_4``
+Sign-off setup, slow corner         +68.1 ps at 941 ps, +16.1 ps at 889 ps      run ``release_1_4``
+Sign-off hold, fast corner          +7.6 ps                                     run ``release_1_4``
+Power with the workload (estimate)  263.3 mW at 941 ps, 278.6 mW at 889 ps      run ``release_1_4``
 ==================================  ==========================================  ==============================
 
 Outline and pins
@@ -175,9 +174,9 @@ limits and the measured drops are listed below.
 =====================  ======  ========  ==============================================
 Level                  Limit   Measured  Run
 =====================  ======  ========  ==============================================
-Partition ``sbl_way``  0.5%    0.30%     ``release_1_2``, 941 ps
-Top ``sbl``            2.5%    2.13%     ``release_1_2``, 941 ps
-Both levels added      3.0%    2.43%     ``release_1_2``, ``make ir-sum``
+Partition ``sbl_way``  0.5%    0.34%     ``release_1_4``, 941 ps
+Top ``sbl``            2.5%    2.12%     ``release_1_4``, 941 ps
+Both levels added      3.0%    2.46%     ``release_1_4``, ``make ir-sum``
 =====================  ======  ========  ==============================================
 
 The whole 3% is allotted to the two levels, so no share of it is left to the
@@ -316,14 +315,14 @@ clock arrival midway between early and late, as the sign-off counts it.
 =============================  ===========  ===========  ===========  ===========  =================================
 Check                          941 ps, SS   941 ps, FF   889 ps, SS   889 ps, FF   Run
 =============================  ===========  ===========  ===========  ===========  =================================
-Sign-off, both modes           +104.6 ps    +7.9 ps      +52.6 ps     +7.9 ps      ``release_1_2``
-Flat timing, both modes        +84.6 ps     +8.4 ps      +32.6 ps     +8.4 ps      ``release_1_2``, ``make flat-timing``
+Sign-off, both modes           +68.1 ps     +7.6 ps      +16.1 ps     +7.6 ps      ``release_1_4``
+Flat timing, both modes        +90.9 ps     +8.8 ps      +38.9 ps     +8.8 ps      ``release_1_4``, ``make flat-timing``
 =============================  ===========  ===========  ===========  ===========  =================================
 
 The path from ``rst_n`` to ``lrn_ready`` is port to port, because
 ``lrn_ready`` is gated by the reset in its first cycle. Its gate and two
 buffers stand between the two pins at the head of the north arm, and it
-reads +75.0 ps at 889 ps in the sign-off.
+reads +74.2 ps at 889 ps in the sign-off (run ``release_1_4``).
 
 Speed grades
 ------------
@@ -381,13 +380,13 @@ that the port budgets count from.
 ================================================  ==========  ==========  ======================================
 Figure                                            SS          FF          Run
 ================================================  ==========  ==========  ======================================
-``clk`` at the top's registers                    336.7 ps    211.0 ps    sign-off of ``release_1_2``
-``pclk`` at the top's registers                   162.3 ps    97.0 ps     sign-off of ``release_1_2``
-Partitions' registers after the top's             +1.3 ps     -7.7 ps     finish stage of ``release_1_2``
-Port skew at the top's sign-off                   7.7 ps                  sign-off of ``release_1_2``
-Port registers of both levels from their mean     11.0 ps     13.0 ps     ``release_1_2``, ``make flat-timing``
-Clock skew                                        19.2 ps                 sign-off of ``release_1_2``
-Clock-pin slew (typical)                          34.4 ps                 sign-off of ``release_1_2``
+``clk`` at the top's registers                    324.6 ps    202.8 ps    sign-off of ``release_1_4``
+``pclk`` at the top's registers                   157.0 ps    93.4 ps     sign-off of ``release_1_4``
+Partitions' registers after the top's             +6.0 ps     -4.3 ps     finish stage of ``release_1_4``
+Port skew at the top's sign-off                   9.6 ps                  sign-off of ``release_1_4``
+Port registers of both levels from their mean     11.6 ps     11.7 ps     ``release_1_4``, ``make flat-timing``
+Clock skew                                        21.6 ps                 sign-off of ``release_1_4``
+Clock-pin slew (typical)                          27.7 ps                 sign-off of ``release_1_4``
 ================================================  ==========  ==========  ======================================
 
 The limit of the specification on the port registers is 30 ps from their
@@ -453,7 +452,8 @@ All 64 chains from the top's pins  ``scan_in[63:0]``     94 to 215              
 
 Each chain ends on the ``scan_out`` bit of the same index, and none holds
 more than 250 flip-flops. The chains are stitched again by clock leaf after
-the clock tree. Both checks ran on the layouts of run ``release_1_2``, frozen
+the clock tree, leaf by leaf in a path from the chain's scan input to its
+scan output. Both checks ran on the layouts of run ``release_1_4``, frozen
 and ECO, and all 72 chains shifted without error.
 
 ``scan_en`` selects the shift mode at 1 and the functional mode at 0, and it
@@ -542,12 +542,12 @@ below.
 =========================================  ==================  ===========================
 Figure                                     Value               Run
 =========================================  ==================  ===========================
-Sign-off setup (SS), hold (FF), 941 ps     +120.9 ps, +8.0 ps  ``release_1_2``
-Sign-off setup (SS), hold (FF), 889 ps     +68.9 ps, +8.0 ps   ``release_1_2``
-Mean register latency, SS and FF           214.3 ps, 123.9 ps  ``release_1_2``, latency files
-Port skew                                  7.5 ps              ``release_1_2``
-Static IR drop, limit 0.5%                 0.30%, 0.32%        ``release_1_2``
-Power with the workload (estimate)         59.6 mW, 63.1 mW    ``release_1_2``
+Sign-off setup (SS), hold (FF), 941 ps     +127.8 ps, +8.7 ps  ``release_1_4``
+Sign-off setup (SS), hold (FF), 889 ps     +75.8 ps, +8.7 ps   ``release_1_4``
+Mean register latency, SS and FF           207.5 ps, 121.0 ps  ``release_1_4``, latency files
+Port skew                                  5.9 ps              ``release_1_4``
+Static IR drop, limit 0.5%                 0.34%, 0.35%        ``release_1_4``
+Power with the workload (estimate)         59.6 mW, 63.0 mW    ``release_1_4``
 =========================================  ==================  ===========================
 
 The register latency is measured from the ``clk`` pin of the partition with
@@ -666,7 +666,7 @@ of the Burdock-SBL specification (section "Partition minimum budgets"), with
 ``BUFx4_ASAP7_75t_R`` as the driver and 4 fF as the load in the partition's
 own closure.
 
-In run ``release_1_3`` (commit ``2aab8ef``) the target built the 24 files,
+In run ``release_1_4`` (commit ``3525e78``) the target built the 24 files,
 the functional constraints of both grades among them, from the release
 build and then ran
 ``make handoff-check``. The ECO partition's abstract equals the frozen one
@@ -689,39 +689,40 @@ Estimates
 The SRAM macros have typical-only timing views, which the constraints derate
 by 10% at each corner. The figures that rest on them are estimates. These
 are the slack of paths into and out of the SRAMs, the bank clock lead at the
-fast corner (47.7 to 51.8 ps in the partition and 36.0 ps at the SRAMs of the
-top, finish stage of run ``release_1_2``) and the planned SRAM delays of
+fast corner (48.4 to 52.3 ps in the partition and 31.7 ps at the SRAMs of the
+top, finish stage of run ``release_1_4``) and the planned SRAM delays of
 the Burdock-SBL specification, section 13.1.
 
 Power and IR drop rest on the stated power of the macros (4.0 mW a bank,
 2.5 mW for the VLAN table and 2.0 mW for each queue half, about 134.5 mW in
 all at 941 ps, scaled by 941/889 at 889 ps, Burdock-SBL specification,
-section 10). The 263.5 mW of the block and the 59.6 mW of a partition at
-941 ps, 278.8 mW and 63.1 mW at 889 ps (run ``release_1_2``), and the drop figures of
+section 10). The 263.3 mW of the block and the 59.6 mW of a partition at
+941 ps, 278.6 mW and 63.0 mW at 889 ps (run ``release_1_4``), and the drop figures of
 section 3.3 are therefore estimates. The drop analysis also draws the whole current of a partition or
 a macro at its centre line, where the real, spread-out load drops less.
 
 Figures of the ECO
 ------------------
 
-The figures of the ECO layouts, from run ``release_1_2``, are listed
+The figures of the ECO layouts, from run ``release_1_4``, are listed
 below, at 941 ps and at 889 ps. The top's own layout is the frozen one.
 
 =============================================================  ====================================================================
 Figure                                                         Value
 =============================================================  ====================================================================
-ECO partition, sign-off setup (SS) and hold (FF)               +117.0 ps, +8.0 ps; +65.0 ps, +8.0 ps at 889 ps (SIGNOFF PASS)
-ECO partition, mean register latency, SS and FF                214.3 ps, 123.9 ps (latency files)
-Top with the ECO partition, sign-off setup (SS) and hold (FF)  +104.6 ps, +7.9 ps; +52.6 ps, +7.9 ps at 889 ps (SIGNOFF OPEN)
-Top with the ECO partition, flat setup (SS) and hold (FF)      +84.6 ps, +8.4 ps; +32.6 ps, +8.4 ps at 889 ps
-Top with the ECO partition, port registers from their mean     11.0 ps (SS), 13.0 ps (FF)
-Top, mean register latency in the hand-off latency files       300.3 ps (SS), 195.1 ps (FF)
-Static IR drop of each level and added, ECO layouts            0.30% and 2.13%, 2.43%; 0.32% and 2.25%, 2.57% at 889 ps
-Power with the workload, ECO layouts (estimate)                59.6 mW a partition, 263.5 mW; 63.1 and 278.8 mW at 889 ps
-SHA-256 of ``manifest.sha256``, run ``release_1_3``            ``add197e21a788465dfd1537a8cc790c9bd0401b8736e1801708dcc06277f2b23``
+ECO partition, sign-off setup (SS) and hold (FF)               +127.4 ps, +8.7 ps; +75.8 ps, +8.7 ps at 889 ps (SIGNOFF PASS)
+ECO partition, mean register latency, SS and FF                207.5 ps, 121.0 ps (latency files)
+Top with the ECO partition, sign-off setup (SS) and hold (FF)  +68.1 ps, +7.6 ps; +16.1 ps, +7.6 ps at 889 ps (SIGNOFF OPEN)
+Top with the ECO partition, flat setup (SS) and hold (FF)      +90.9 ps, +8.8 ps; +38.9 ps, +8.8 ps at 889 ps
+Top with the ECO partition, port registers from their mean     11.6 ps (SS), 11.7 ps (FF)
+Top, mean register latency in the hand-off latency files       288.8 ps (SS), 188.3 ps (FF)
+Static IR drop of each level and added, ECO layouts            0.34% and 2.12%, 2.46%; 0.35% and 2.25%, 2.60% at 889 ps
+Power with the workload, ECO layouts (estimate)                59.6 mW a partition, 263.3 mW; 63.0 and 278.6 mW at 889 ps
+SHA-256 of ``manifest.sha256``, run ``release_1_4``            ``36d0403143eb136f55125984eaeff0ceb148536fab5323138b61737dd6ae6d87``
 =============================================================  ====================================================================
 
-The ECO changes 0 cells and reroutes 4 nets in each partition, 16 for the
+The ECO changes 0 cells and reroutes 5 nets in each partition (the 4 nets
+of the patch and one neighbour's wire that the router moved), 20 for the
 block's four instances, and leaves the top's own database unchanged. The top
 with the ECO partition is SIGNOFF OPEN on two checks, each a tool row of the
 pending list: the sign-off's frozen check cannot judge the top, since its

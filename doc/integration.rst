@@ -676,8 +676,8 @@ routed DEF in outline and in the layer and shape of every pin (535 pins and
 and netlist holding the signal ports of its level and no others (533 and
 490), with the DEF's directions. Its self-test moved a pin rectangle,
 widened an outline, removed a Liberty pin, flipped a pin's direction and cut
-a Liberty file short, and the check failed on each. The sign-off of either
-level has not been run on the hand-off files.
+a Liberty file short, and the check failed on each. Section 11.8 states
+what was not run on the hand-off files.
 
 
 Estimates and open figures
@@ -687,19 +687,20 @@ Estimates
 ---------
 
 The SRAM macros have typical-only timing views, which the constraints derate
-by 10% at each corner. The figures that rest on them are estimates. These
-are the slack of paths into and out of the SRAMs, the bank clock lead at the
-fast corner (48.4 to 52.3 ps in the partition and 31.7 ps at the SRAMs of the
-top, finish stage of run ``release_1_4``) and the planned SRAM delays of
-the Burdock-SBL specification, section 13.1.
+by 10% at each corner. The figures that rest on them are estimates. These are
+the slack of paths into and out of the SRAMs, the bank clock lead at the fast
+corner (48.4 to 52.3 ps in the partition and 31.7 ps at the SRAMs of the top,
+finish stage of run ``release_1_4``, under the target of 35 ps, as section
+11.1 says) and the planned SRAM delays of the Burdock-SBL specification,
+section 13.1.
 
 Power and IR drop rest on the stated power of the macros (4.0 mW a bank,
 2.5 mW for the VLAN table and 2.0 mW for each queue half, about 134.5 mW in
 all at 941 ps, scaled by 941/889 at 889 ps, Burdock-SBL specification,
 section 10). The 263.3 mW of the block and the 59.6 mW of a partition at
 941 ps, 278.6 mW and 63.0 mW at 889 ps (run ``release_1_4``), and the drop figures of
-section 3.3 are therefore estimates. The drop analysis also draws the whole current of a partition or
-a macro at its centre line, where the real, spread-out load drops less.
+section 3.3 are therefore estimates, and section 11.2 gives the limits of
+the drop model.
 
 Figures of the ECO
 ------------------
@@ -736,3 +737,81 @@ Not checked
 Pins lie on the tracks of the block in its own orientation. Whether they stay
 on the chip's tracks in a mirrored orientation or at another origin has not
 been checked.
+
+Known limitations
+=================
+
+The limitations below concern what the chip sees at the block's pins and
+what it must check again. Each figure is from run ``release_1_4`` unless
+another run is named.
+
+Bank clock lead at the top's SRAMs
+----------------------------------
+
+The Burdock-SBL specification, section "Clocking, clock gating and scan", asks
+that each SRAM's clock pin be clocked at least 35 ps ahead of the registers
+that drive it at the fast corner. At the top's three SRAMs, each taken against
+the earliest register that drives it, the smallest lead is 31.7 ps at the
+finish stage (36.0 ps in release 1.3), so the target is missed. The clock tree
+stage holds the lead to at least 40 ps on placement wires and read 49.2 ps at
+its end. The finish stage, on extracted wires and after the route stage's
+repairs, reads 31.7 ps, and no stage after the tree holds the lead to a limit.
+The sign-off's hold check, which times the SRAMs' pins from their typical-only
+views with the 10% derate, passes at every endpoint (worst +7.6 ps at the
+top). The lead rests on those views and is an estimate.
+
+Static drop model
+-----------------
+
+The drop analysis draws a partition's or a macro's whole current from its
+pins at the instance's centre line. The top's grid puts a VDD strap on each
+partition column's centre line and M7 straps over the bar macros, so the
+top's figure depends on that placement, and the real, spread-out load drops
+less.
+
+Hold margins
+------------
+
+Hold at the fast corner is +7.6 ps at the top's sign-off and +8.8 ps in
+flat timing (+13.8 ps and +11.3 ps in release 1.0), since the hold repair no
+longer pads ends that meet its 8 ps margin.
+
+Reset to ``lrn_ready``
+----------------------
+
+``rst_n`` to ``lrn_ready`` is a port-to-port path. Its gate and two port
+buffers stand in rows at the head of the north arm, which carry no other
+cell, and the top's layout stages repair no hold on it, since the layout
+tool's timer reads its reference clock early and late at once (run
+``grade_1125_baseline``). The sign-off and flat timing judge it: +74.2 ps
+setup at 889 ps and +23.4 ps hold in the sign-off (+75.0 ps setup in
+release 1.3).
+
+APB reset
+---------
+
+``presetn`` is not synchronized into ``clk``, so the core sees an APB reset
+only as the request falling.
+
+Partition budgets for a later top
+---------------------------------
+
+The partition's minimum budgets rest on release 1.0's flat timing, with a
+margin of 10 ps for a later top layout. Release 1.2's flat timing proves
+them on its own layouts (cross hold at least +16.0 ps at FF), but a later
+top layout must be checked again by flat timing of both levels.
+
+Clock balance between the levels
+--------------------------------
+
+The top's clock tree balances the partitions' registers against the top's
+with whole delay buffers, the last one sized, so the offset between the
+levels is not zero. Section 5.2 gives the offsets at each corner and the
+distance of the port registers from their mean, against 30 ps.
+
+Hand-off files
+--------------
+
+The hand-off files are compared with the layouts and netlists by ``make
+handoff-check``, but the sign-off has not been run on the hand-off files
+themselves.

@@ -134,7 +134,8 @@ The candidates are settled as follows.
   sign-off (+81.3 ps) and flat timing, because the sign-off extracts the
   layout again, with via resistances of its own.
 * The cause is the router's timing of inputs that switch together, as the
-  README's open items say. It arises from the tied seed, however, and on
+  Burdock-SBL release history says (section "Flat against partition-alone
+  timing"). It arises from the tied seed, however, and on
   gates fed by two seed registers, not twice by one.
 
 A seed register changes only on the first edge after power-up or a scan shift,
@@ -150,7 +151,8 @@ first cells behind the partition's data inputs are 26.5 to 111.4 ps flat
 (median 78.9 ps), against 15.0 to 49.5 ps with the BUFx4 driver alone, but
 the worst register path into a partition keeps +527.3 ps flat.
 
-The open item in the README should read as follows.
+The known limitation should read as follows. It stands in the Burdock-SBL
+release history, section "Flat against partition-alone timing".
 
    Inside a partition, flat timing reads register paths up to 26.8 ps worse
    than the partition alone on the same parasitics (+36.5 ps against +63.3 ps

@@ -123,7 +123,8 @@ buffers, which timing-driven placement keeps, rose by 724. The cause of the
 longer wire was not traced. The chains stitched by clock leaf, whose links
 can be longer than those stitched by location alone, are one candidate. The flat
 setup slack fell to +6.2 ps on the port-to-port path from ``rst_n`` to
-``lrn_ready`` (section 3 of the README, open items), and the worst flat hold
+``lrn_ready`` (Burdock-SBL integration notes, section "Reset to
+``lrn_ready``"), and the worst flat hold
 path is a top input (``lrn_data[117]``, +5.9 ps).
 
 4. The ECO

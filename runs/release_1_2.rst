@@ -178,7 +178,8 @@ pins and 538 shapes in the partition, 535 and 667 at the top).
 5. Before and after
 ===================
 
-The README's section "Release 1.2" compares every figure with release 1.1.
+The Burdock-SBL release history, section "Release 1.2", compares every
+figure with release 1.1.
 
 6. Not checked
 ==============

@@ -197,18 +197,18 @@ the layout tool's shell on the routed databases of both release builds
 ``release_1_2``). It walks each hold buffer back through its chain to the
 chain's source and counts the registers by threshold voltage.
 
-==============================  ===========  ===========  =======
-Hold buffers by source          release 1.1  release 1.2  change
-==============================  ===========  ===========  =======
-read-data registers ``rd_data``           0           96      +96
-other registers                           8            1       -7
-input ports                             480          525      +45
-logic                                     1            1        0
-total                                   489          623     +134
-registers in LVT                         25          158     +133
-registers in RVT                      1,263        1,141     -122
-registers in SLVT                        46           35      -11
-==============================  ===========  ===========  =======
+=================================  ===========  ===========  =======
+Hold buffers by source             release 1.1  release 1.2  change
+=================================  ===========  ===========  =======
+read-data registers ``rd_data``              0           96      +96
+other registers                              8            1       -7
+input ports                                480          525      +45
+logic                                        1            1        0
+total                                      489          623     +134
+registers in LVT                            25          158     +133
+registers in RVT                         1,263        1,141     -122
+registers in SLVT                           46           35      -11
+=================================  ===========  ===========  =======
 
 - The 96 new buffers behind registers all sit on scan-shift paths from a
   read-data register's output to the next register's scan input, in the

@@ -243,6 +243,11 @@ port to port       +75.0         +74.2         +23.4       +23.4       ``rst_n``
 
 At 941 ps every setup figure is 52 ps larger; the hold figures are the same.
 
+Correction: the sentence above holds for the classes timed on ``clk`` only.
+The APB class is timed on ``pclk``, whose period is the same at both grades,
+and the shift mode runs at 100 MHz at both grades, so these read the same at
+941 ps as at 889 ps (the README and the release history give both grades).
+
 - Sign-off setup at the top, both grades, -36.5 ps (+104.6 to +68.1 ps at
   941 ps, +52.6 to +16.1 ps at 889 ps), and the learn class by 53.1 ps: the
   worst path is now ``lrn_valid`` to ``u_lrn_queue.level_q[5]``, an input

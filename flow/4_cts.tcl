@@ -111,6 +111,8 @@ if {[info exists macro_clock_pin]} {
 if {$level eq "sbl"} {
   report_top_clocks
 }
+source $flow_dir/sram_leads.tcl
+report_sram_leads cts 1
 report_clock_skew -digits 1
 report_stage 4_cts
 write_stage 4_cts

@@ -81,4 +81,6 @@ write_stage 5_eco
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_eco.spef
 read_spef $build/5_eco.spef
+source $flow_dir/sram_leads.tcl
+report_sram_leads eco 1
 report_stage 5_eco [dict create eco_cells $added]

@@ -7,6 +7,7 @@ load_stage $build/4_cts.odb
 skip_port_path_hold
 set_wire_rc -clock -layer $clock_wire_layer
 run_hook route
+source $flow_dir/sram_leads.tcl
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -33,8 +34,10 @@ route_globally $build/reports/5_route.congestion.rpt
 # Repair on routed estimates
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
+report_sram_leads grt1 1
 repair_design
 repair_setup
+report_sram_leads repair 1
 
 # The layout is built to the faster grade, and the slower grade keeps the
 # power goals of release 1.0. Paths with setup slack beyond the recovery
@@ -47,6 +50,7 @@ if {$power_recovery > 0} {
   repair_design -slew_margin $power_recovery_slew_margin
 }
 repair_hold $hold_margin
+report_sram_leads hold1 1
 
 # Inputs that still meet logic directly get their own buffer. In the
 # partition these are the ones that need no hold buffer, such as cfg_seed.
@@ -57,6 +61,7 @@ global_connect
 
 set overflow [route_globally $build/reports/5_route.congestion.rpt]
 estimate_parasitics -global_routing
+report_sram_leads grt2 1
 
 # The hold repair above priced the wires of the first global route, which
 # the second one moves (at the top in trial t7 of release 1.4, a scan input's
@@ -81,6 +86,7 @@ if {[worst_slack -min] < $hold_margin} {
     puts "global route: the incremental route's overflow is not reported by the router"
   }
   estimate_parasitics -global_routing
+  report_sram_leads hold2 1
 }
 report_timing_paths 5_grt
 
@@ -125,4 +131,6 @@ write_stage 5_route
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_route.spef
 read_spef $build/5_route.spef
+report_sram_leads routed 1
+check_sram_leads routed $routed_sram_lead
 report_stage 5_route [dict create overflow $overflow]

@@ -51,4 +51,6 @@ if {$level eq "sbl"} {
   source $flow_dir/sbl.clocks.tcl
   report_top_clocks
 }
+source $flow_dir/sram_leads.tcl
+report_sram_leads finish 1
 report_stage 6_finish [dict create drc [llength $markers]]

@@ -82,19 +82,19 @@ $$($(1)_DIR)/3_grt.inputs: $$($(1)_DIR)/2_place.inputs FORCE
 	  $$(wildcard $(HOOKS_DIR)/grt.tcl))
 
 $$($(1)_DIR)/4_cts.inputs: $$($(1)_DIR)/3_grt.inputs FORCE
-	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/4_cts.tcl flow/macro_clocks.tcl flow/scan_stitch.tcl \
-	  $$(wildcard flow/$(1).clocks.tcl) $$(wildcard $(HOOKS_DIR)/cts.tcl))
+	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/4_cts.tcl flow/macro_clocks.tcl flow/scan_stitch.tcl flow/sram_leads.tcl \
+	  $$(wildcard flow/$(1).clocks.tcl) $$(wildcard $(HOOKS_DIR)/cts.tcl $(HOOKS_DIR)/sram_branch.tcl))
 
 $$($(1)_DIR)/5_route.inputs: $$($(1)_DIR)/4_cts.inputs FORCE
-	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/5_route.tcl \
+	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/5_route.tcl flow/sram_leads.tcl \
 	  $$(wildcard $(HOOKS_DIR)/route.tcl $(HOOKS_DIR)/routed.tcl))
 
 $$($(1)_DIR)/5_eco.inputs: $$($(1)_DIR)/5_route.inputs FORCE
-	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/5_eco.tcl \
+	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/5_eco.tcl flow/sram_leads.tcl \
 	  $$(wildcard $(HOOKS_DIR)/eco.tcl))
 
 $$($(1)_DIR)/6_finish.inputs: $$($(1)_DIR)/5_eco.inputs FORCE
-	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/6_finish.tcl flow/macro_clocks.tcl \
+	$$(call hash_inputs,$$< $(FLOW_COMMON) flow/$(1).cfg.tcl flow/6_finish.tcl flow/macro_clocks.tcl flow/sram_leads.tcl \
 	  $$(wildcard flow/$(1).clocks.tcl) $$(wildcard $(HOOKS_DIR)/finish.tcl))
 
 $$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/1_floorplan.inputs
@@ -292,4 +292,16 @@ sbl_way-floorplan-check: $(sbl_way_DIR)/2_place.odb
 sbl-floorplan-check: $(sbl_DIR)/2_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level sbl --def $(sbl_DIR)/2_place.def --lef $(WAY_VIEWS)/sbl_way.lef
 
-.PHONY: sbl_way-stage-checks sbl_way-floorplan-check sbl-floorplan-check
+# The route stage's SRAM lead check must fail on each level's routed
+# database with its floor set above the lead that it measures there.
+sram-lead-self-test: $(sbl_way_DIR)/5_route.odb $(sbl_DIR)/5_route.odb
+	@for level in sbl_way sbl; do \
+	  LEVEL=$$level FLOW_DIR=flow BUILD_DIR=$(BUILD)/$$level PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	  HOOKS_DIR=$(HOOKS_DIR) WAY_VIEWS=$(WAY_VIEWS) NETLIST=$(BUILD)/$$level/synth/$$level.v \
+	  SDC_FILE=$(BUILD)/$$level/layout_sdc/$$level.sdc $(PNR_RUN) flow/sram_lead_test.tcl \
+	    > $(BUILD)/$$level/logs/sram_lead_test.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/$$level/logs/sram_lead_test.log; exit 1; }; \
+	  grep -E '^PASS self-test' $(BUILD)/$$level/logs/sram_lead_test.log || exit 1; \
+	done
+
+.PHONY: sbl_way-stage-checks sbl_way-floorplan-check sbl-floorplan-check sram-lead-self-test

@@ -149,6 +149,15 @@ set partition_offset_limit 30.0
 set sram_clock_pins {clk rclk wclk}
 set sram_lead_min   40.0
 set sram_lead_max   55.0
+# The specification's floor, which the route stage holds on the extracted
+# wires of the routed layout (flow/sram_leads.tcl).
+set routed_sram_lead 35.0
+# The SRAM branch's delay cells drive their nets at the default width. With
+# top_clock's wide wire, the estimates put the long net to the VLAN table at
+# 9.3 ps, and it extracted at 18.6 ps (release 1.4; run record "Bank clock
+# lead at the top's SRAMs", section 1); at the default width, estimates from
+# the extraction rules and the extracted wires agree. 1 gives them top_clock.
+set sram_delay_rule  0
 
 # ----------------------------------------------------------------------------
 # Timing repair after the tree

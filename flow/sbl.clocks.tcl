@@ -191,15 +191,21 @@ proc report_top_clocks {} {
 
 # A delay buffer at the head of a branch, between the root net and the
 # branch's own loads. Its net keeps the wide wire of the root, because the
-# first one drives the branch buffers at the far pins.
-proc delay_branch {name k loads {cell ""}} {
+# first one drives the branch buffers at the far pins; with rule 0 (the SRAM
+# branch, sram_delay_rule) it takes the default width instead.
+proc delay_branch {name k loads {cell ""} {rule 1}} {
   if {$cell eq ""} {
     set cell $::clock_delay_buffer
   }
   set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
     -location $::clock_centre -buffer_name ${name}_$k -net_name ${name}_$k]
   keep_clock_cell $buffer
-  assign_ndr -ndr top_clock -net [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
+  set net [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
+  if {$rule} {
+    assign_ndr -ndr top_clock -net [get_full_name $net]
+  } else {
+    [[ord::get_db_block] findNet [get_full_name $net]] setNonDefaultRule NULL
+  }
   return [get_full_name $buffer]
 }
 
@@ -225,7 +231,7 @@ proc top_clock_faults {} {
         $offset $corner $::partition_offset_limit]
     }
   }
-  set lead [sram_clock_lead fast]
+  set lead $::sram_tree_lead
   if {$lead < $::sram_lead_min} {
     lappend found [format "SRAM lead %.1f ps at the fast corner, %.1f asked" $lead $::sram_lead_min]
   }
@@ -297,14 +303,26 @@ proc balance_top_clocks {} {
     break
   }
 
+  # The SRAM branch is priced as its wires will be extracted (the hook
+  # sram_branch names the rules), since estimates from set_wire_rc put the
+  # branch's long net to the VLAN table at 9.3 ps against 18.6 ps extracted,
+  # and the lead at 49.2 ps against 31.7 ps (release 1.4). The other wires
+  # keep the estimates that the repairs use.
+  run_hook sram_branch
   set loads [root_loads sram_clock]
   for {set k 0} {$k < $::clock_delay_max} {incr k} {
     estimate_parasitics -placement
     set lead [sram_clock_lead fast]
     puts [format "top clocks: SRAM lead %.1f ps at the fast corner" $lead]
     if {$lead <= $::sram_lead_max} break
-    set loads [delay_branch sram_delay $k $loads]/A
+    set loads [delay_branch sram_delay $k $loads "" $::sram_delay_rule]/A
   }
+  estimate_parasitics -placement
+  set ::sram_tree_lead [sram_clock_lead fast]
+  source $::flow_dir/sram_leads.tcl
+  report_sram_leads tree
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
 
   estimate_parasitics -placement
   report_top_clocks

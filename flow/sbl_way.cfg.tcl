@@ -109,6 +109,9 @@ set macro_clock_delay      BUFx4f_ASAP7_75t_R
 set macro_clock_rule       {width {M4:M5 0.120 M6 0.160} spacing {M4:M6 0.048}}
 set macro_clock_row_gap    1.6
 set macro_clock_lead       42.0
+# The specification's floor, which the route stage holds on the extracted
+# wires of the routed layout (flow/sram_leads.tcl).
+set routed_sram_lead       35.0
 set macro_clock_max_delays 8
 
 # ----------------------------------------------------------------------------

@@ -16,13 +16,14 @@ of the hardened partition ``sbl_way`` with eight SRAM banks each. Its
 function, registers and resets are given in the Burdock-SBL specification and
 its ports in the Burdock-SBL interface specification.
 
-Both levels are signed off at both grades in run ``release_1_4``, the run of
-release 1.4 on commit ``3525e78``, which built both levels, frozen and ECO,
-from an empty build folder. Release 1.4 has the RTL, testbench, ECO,
-constraints, outlines, pins and floorplan of release 1.3, built to 889 ps,
-with a layout that orders the scan chains anew and pads hold paths with
-delay cells (fewer hold buffers and less scan wire). The partition's
-abstract equals release 1.3's byte for byte. The block is handed
+Both levels are signed off at both grades in run ``release_1_5``, the run of
+release 1.5 on commit ``06afd84``, which built both levels, frozen and ECO,
+from an empty build folder. Release 1.5 has the RTL, testbench, ECO,
+constraints, outlines, pins and floorplan of release 1.4, built to 889 ps,
+with a top whose SRAM clock branch is set on the wires it will have, so
+that its SRAMs lead their registers by 35 ps or more on the routed layout.
+The partition's layout, abstract and timing views equal release 1.4's byte
+for byte, and so do its figures. The block is handed
 over with a metal-only ECO in the partition, after which static bindings
 ignore lease age. The ECO keeps the partition's outline and pins, and the
 top's own database is unchanged. Every figure below names the run that gave
@@ -39,11 +40,11 @@ Outline                             364 x 306.66 um                             
 Core clock ``clk``                  941 ps or 889 ps, by speed grade            specification
 APB clock ``pclk``                  10.0 ns, asynchronous to ``clk``            specification
 SRAM macros                         35                                          specification
-Signal pins                         533                                         run ``release_1_4``
-Cells routed                        21,440 at the top, 7,497 in each partition  run ``release_1_4``
-Sign-off setup, slow corner         +68.1 ps at 941 ps, +16.1 ps at 889 ps      run ``release_1_4``
-Sign-off hold, fast corner          +7.6 ps                                     run ``release_1_4``
-Power with the workload (estimate)  263.3 mW at 941 ps, 278.6 mW at 889 ps      run ``release_1_4``
+Signal pins                         533                                         run ``release_1_5``
+Cells routed                        21,291 at the top, 7,497 in each partition  run ``release_1_5``
+Sign-off setup, slow corner         +92.3 ps at 941 ps, +40.3 ps at 889 ps      run ``release_1_5``
+Sign-off hold, fast corner          +6.6 ps                                     run ``release_1_5``
+Power with the workload (estimate)  263.3 mW at 941 ps, 278.6 mW at 889 ps      run ``release_1_5``
 ==================================  ==========================================  ==============================
 
 Outline and pins
@@ -174,9 +175,9 @@ limits and the measured drops are listed below.
 =====================  ======  ========  ==============================================
 Level                  Limit   Measured  Run
 =====================  ======  ========  ==============================================
-Partition ``sbl_way``  0.5%    0.34%     ``release_1_4``, 941 ps
-Top ``sbl``            2.5%    2.12%     ``release_1_4``, 941 ps
-Both levels added      3.0%    2.46%     ``release_1_4``, ``make ir-sum``
+Partition ``sbl_way``  0.5%    0.34%     ``release_1_5``, 941 ps
+Top ``sbl``            2.5%    2.12%     ``release_1_5``, 941 ps
+Both levels added      3.0%    2.46%     ``release_1_5``, ``make ir-sum``
 =====================  ======  ========  ==============================================
 
 The whole 3% is allotted to the two levels, so no share of it is left to the
@@ -315,14 +316,14 @@ clock arrival midway between early and late, as the sign-off counts it.
 =============================  ===========  ===========  ===========  ===========  =================================
 Check                          941 ps, SS   941 ps, FF   889 ps, SS   889 ps, FF   Run
 =============================  ===========  ===========  ===========  ===========  =================================
-Sign-off, both modes           +68.1 ps     +7.6 ps      +16.1 ps     +7.6 ps      ``release_1_4``
-Flat timing, both modes        +90.9 ps     +8.8 ps      +38.9 ps     +8.8 ps      ``release_1_4``, ``make flat-timing``
+Sign-off, both modes           +92.3 ps     +6.6 ps      +40.3 ps     +6.6 ps      ``release_1_5``
+Flat timing, both modes        +82.1 ps     +9.4 ps      +30.1 ps     +9.4 ps      ``release_1_5``, ``make flat-timing``
 =============================  ===========  ===========  ===========  ===========  =================================
 
 The path from ``rst_n`` to ``lrn_ready`` is port to port, because
 ``lrn_ready`` is gated by the reset in its first cycle. Its gate and two
 buffers stand between the two pins at the head of the north arm, and it
-reads +74.2 ps at 889 ps in the sign-off (run ``release_1_4``).
+reads +74.4 ps at 889 ps in the sign-off (run ``release_1_5``).
 
 Speed grades
 ------------
@@ -380,13 +381,13 @@ that the port budgets count from.
 ================================================  ==========  ==========  ======================================
 Figure                                            SS          FF          Run
 ================================================  ==========  ==========  ======================================
-``clk`` at the top's registers                    324.6 ps    202.8 ps    sign-off of ``release_1_4``
-``pclk`` at the top's registers                   157.0 ps    93.4 ps     sign-off of ``release_1_4``
-Partitions' registers after the top's             +6.0 ps     -4.3 ps     finish stage of ``release_1_4``
-Port skew at the top's sign-off                   9.6 ps                  sign-off of ``release_1_4``
-Port registers of both levels from their mean     11.6 ps     11.7 ps     ``release_1_4``, ``make flat-timing``
-Clock skew                                        21.6 ps                 sign-off of ``release_1_4``
-Clock-pin slew (typical)                          27.7 ps                 sign-off of ``release_1_4``
+``clk`` at the top's registers                    323.7 ps    200.7 ps    sign-off of ``release_1_5``
+``pclk`` at the top's registers                   158.5 ps    95.0 ps     sign-off of ``release_1_5``
+Partitions' registers after the top's             +7.5 ps     -2.9 ps     finish stage of ``release_1_5``
+Port skew at the top's sign-off                   9.3 ps                  sign-off of ``release_1_5``
+Port registers of both levels from their mean     12.9 ps     11.3 ps     ``release_1_5``, ``make flat-timing``
+Clock skew                                        19.7 ps                 sign-off of ``release_1_5``
+Clock-pin slew (typical)                          29.4 ps                 sign-off of ``release_1_5``
 ================================================  ==========  ==========  ======================================
 
 The limit of the specification on the port registers is 30 ps from their
@@ -453,7 +454,7 @@ All 64 chains from the top's pins  ``scan_in[63:0]``     94 to 215              
 Each chain ends on the ``scan_out`` bit of the same index, and none holds
 more than 250 flip-flops. The chains are stitched again by clock leaf after
 the clock tree, leaf by leaf in a path from the chain's scan input to its
-scan output. Both checks ran on the layouts of run ``release_1_4``, frozen
+scan output. Both checks ran on the layouts of run ``release_1_5``, frozen
 and ECO, and all 72 chains shifted without error.
 
 ``scan_en`` selects the shift mode at 1 and the functional mode at 0, and it
@@ -542,12 +543,12 @@ below.
 =========================================  ==================  ===========================
 Figure                                     Value               Run
 =========================================  ==================  ===========================
-Sign-off setup (SS), hold (FF), 941 ps     +127.8 ps, +8.7 ps  ``release_1_4``
-Sign-off setup (SS), hold (FF), 889 ps     +75.8 ps, +8.7 ps   ``release_1_4``
-Mean register latency, SS and FF           207.5 ps, 121.0 ps  ``release_1_4``, latency files
-Port skew                                  5.9 ps              ``release_1_4``
-Static IR drop, limit 0.5%                 0.34%, 0.35%        ``release_1_4``
-Power with the workload (estimate)         59.6 mW, 63.0 mW    ``release_1_4``
+Sign-off setup (SS), hold (FF), 941 ps     +127.8 ps, +8.7 ps  ``release_1_5``
+Sign-off setup (SS), hold (FF), 889 ps     +75.8 ps, +8.7 ps   ``release_1_5``
+Mean register latency, SS and FF           207.5 ps, 121.0 ps  ``release_1_5``, latency files
+Port skew                                  5.9 ps              ``release_1_5``
+Static IR drop, limit 0.5%                 0.34%, 0.35%        ``release_1_5``
+Power with the workload (estimate)         59.6 mW, 63.0 mW    ``release_1_5``
 =========================================  ==================  ===========================
 
 The register latency is measured from the ``clk`` pin of the partition with
@@ -666,7 +667,7 @@ of the Burdock-SBL specification (section "Partition minimum budgets"), with
 ``BUFx4_ASAP7_75t_R`` as the driver and 4 fF as the load in the partition's
 own closure.
 
-In run ``release_1_4`` (commit ``3525e78``) the target built the 24 files,
+In run ``release_1_5`` (commit ``06afd84``) the target built the 24 files,
 the functional constraints of both grades among them, from the release
 build and then ran
 ``make handoff-check``. The ECO partition's abstract equals the frozen one
@@ -689,23 +690,23 @@ Estimates
 The SRAM macros have typical-only timing views, which the constraints derate
 by 10% at each corner. The figures that rest on them are estimates. These are
 the slack of paths into and out of the SRAMs, the bank clock lead at the fast
-corner (48.4 to 52.3 ps in the partition and 31.7 ps at the SRAMs of the top,
-finish stage of run ``release_1_4``, under the target of 35 ps, as section
-11.1 says) and the planned SRAM delays of the Burdock-SBL specification,
+corner (48.4 to 52.3 ps in the partition, 48.7 ps at the VLAN table and
+55.8 to 56.5 ps at the learn queue of the top, finish stage of run
+``release_1_5``; section 11.1) and the planned SRAM delays of the Burdock-SBL specification,
 section 13.1.
 
 Power and IR drop rest on the stated power of the macros (4.0 mW a bank,
 2.5 mW for the VLAN table and 2.0 mW for each queue half, about 134.5 mW in
 all at 941 ps, scaled by 941/889 at 889 ps, Burdock-SBL specification,
 section 10). The 263.3 mW of the block and the 59.6 mW of a partition at
-941 ps, 278.6 mW and 63.0 mW at 889 ps (run ``release_1_4``), and the drop figures of
+941 ps, 278.6 mW and 63.0 mW at 889 ps (run ``release_1_5``), and the drop figures of
 section 3.3 are therefore estimates, and section 11.2 gives the limits of
 the drop model.
 
 Figures of the ECO
 ------------------
 
-The figures of the ECO layouts, from run ``release_1_4``, are listed
+The figures of the ECO layouts, from run ``release_1_5``, are listed
 below, at 941 ps and at 889 ps. The top's own layout is the frozen one.
 
 =============================================================  ====================================================================
@@ -713,13 +714,13 @@ Figure                                                         Value
 =============================================================  ====================================================================
 ECO partition, sign-off setup (SS) and hold (FF)               +127.4 ps, +8.7 ps; +75.8 ps, +8.7 ps at 889 ps (SIGNOFF PASS)
 ECO partition, mean register latency, SS and FF                207.5 ps, 121.0 ps (latency files)
-Top with the ECO partition, sign-off setup (SS) and hold (FF)  +68.1 ps, +7.6 ps; +16.1 ps, +7.6 ps at 889 ps (SIGNOFF OPEN)
-Top with the ECO partition, flat setup (SS) and hold (FF)      +90.9 ps, +8.8 ps; +38.9 ps, +8.8 ps at 889 ps
-Top with the ECO partition, port registers from their mean     11.6 ps (SS), 11.7 ps (FF)
-Top, mean register latency in the hand-off latency files       288.8 ps (SS), 188.3 ps (FF)
+Top with the ECO partition, sign-off setup (SS) and hold (FF)  +92.3 ps, +6.6 ps; +40.3 ps, +6.6 ps at 889 ps (SIGNOFF OPEN)
+Top with the ECO partition, flat setup (SS) and hold (FF)      +82.1 ps, +9.4 ps; +30.1 ps, +9.4 ps at 889 ps
+Top with the ECO partition, port registers from their mean     12.9 ps (SS), 11.3 ps (FF)
+Top, mean register latency in the hand-off latency files       285.6 ps (SS), 186.4 ps (FF)
 Static IR drop of each level and added, ECO layouts            0.34% and 2.12%, 2.46%; 0.35% and 2.25%, 2.60% at 889 ps
 Power with the workload, ECO layouts (estimate)                59.6 mW a partition, 263.3 mW; 63.0 and 278.6 mW at 889 ps
-SHA-256 of ``manifest.sha256``, run ``release_1_4``            ``36d0403143eb136f55125984eaeff0ceb148536fab5323138b61737dd6ae6d87``
+SHA-256 of ``manifest.sha256``, run ``release_1_5``            ``09decd453f7b6b1a96f0b8c85d1041e61e616df420c28830ec683e0dbc29fde2``
 =============================================================  ====================================================================
 
 The ECO changes 0 cells and reroutes 5 nets in each partition (the 4 nets
@@ -742,23 +743,27 @@ Known limitations
 =================
 
 The limitations below concern what the chip sees at the block's pins and
-what it must check again. Each figure is from run ``release_1_4`` unless
-another run is named.
+what it must check again. Each figure is from run ``release_1_5`` unless
+another run is named; the partition's layout in that run is release 1.4's.
 
 Bank clock lead at the top's SRAMs
 ----------------------------------
 
 The Burdock-SBL specification, section "Clocking, clock gating and scan", asks
 that each SRAM's clock pin be clocked at least 35 ps ahead of the registers
-that drive it at the fast corner. At the top's three SRAMs, each taken against
-the earliest register that drives it, the smallest lead is 31.7 ps at the
-finish stage (36.0 ps in release 1.3), so the target is missed. The clock tree
-stage holds the lead to at least 40 ps on placement wires and read 49.2 ps at
-its end. The finish stage, on extracted wires and after the route stage's
-repairs, reads 31.7 ps, and no stage after the tree holds the lead to a limit.
-The sign-off's hold check, which times the SRAMs' pins from their typical-only
-views with the 10% derate, passes at every endpoint (worst +7.6 ps at the
-top). The lead rests on those views and is an estimate.
+that drive it at the fast corner. Release 1.4 missed it at the top (31.7 ps
+at the VLAN table): its tree stage priced the SRAM branch's long net at half
+its extracted delay. From release 1.5 the tree stage prices the branch as it
+will be extracted, and the route stage of both levels stops the build where
+an SRAM's lead on the extracted wires falls under 35 ps. In run
+``release_1_5`` the top's SRAMs lead by 48.7 ps (VLAN table) and 55.8 to
+56.5 ps (learn queue) at the finish stage, the partition's banks by 48.4 to
+52.3 ps; the target is met. What remains for the chip team: the lead rests on
+the SRAMs' typical-only views and is an estimate, as is the sign-off's hold
+check at the SRAM pins, which passes at every endpoint (worst hold slack of
+the top +6.6 ps in run ``release_1_5``). A chip-level clock that reaches the
+block's ``clk`` port later or earlier moves the SRAM branch and the register
+tree alike, since both start at the same root buffer.
 
 Static drop model
 -----------------
@@ -772,9 +777,10 @@ less.
 Hold margins
 ------------
 
-Hold at the fast corner is +7.6 ps at the top's sign-off and +8.8 ps in
-flat timing (+13.8 ps and +11.3 ps in release 1.0), since the hold repair no
-longer pads ends that meet its 8 ps margin.
+Hold at the fast corner is +6.6 ps at the top's sign-off and +9.4 ps in
+flat timing (+7.6 and +8.8 ps in release 1.4, +13.8 ps and +11.3 ps in
+release 1.0), since the hold repair no longer pads ends that meet its 8 ps
+margin.
 
 Reset to ``lrn_ready``
 ----------------------
@@ -783,9 +789,9 @@ Reset to ``lrn_ready``
 buffers stand in rows at the head of the north arm, which carry no other
 cell, and the top's layout stages repair no hold on it, since the layout
 tool's timer reads its reference clock early and late at once (run
-``grade_1125_baseline``). The sign-off and flat timing judge it: +74.2 ps
-setup at 889 ps and +23.4 ps hold in the sign-off (+75.0 ps setup in
-release 1.3).
+``grade_1125_baseline``). The sign-off and flat timing judge it: +74.4 ps
+setup at 889 ps and +23.4 ps hold in the sign-off (+74.2 ps setup in
+release 1.4).
 
 APB reset
 ---------
@@ -798,7 +804,8 @@ Partition budgets for a later top
 
 The partition's minimum budgets rest on release 1.0's flat timing, with a
 margin of 10 ps for a later top layout. Release 1.2's flat timing proves
-them on its own layouts (cross hold at least +16.0 ps at FF), but a later
+them on its own layouts (cross hold at least +16.0 ps at FF; +16.7 ps in
+release 1.5), but a later
 top layout must be checked again by flat timing of both levels.
 
 Clock balance between the levels

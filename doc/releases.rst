@@ -5,16 +5,103 @@ Burdock-SBL release history
 .. sectnum::
    :suffix: .
 
-Burdock-SBL has been released five times, each time as one commit that a
+Burdock-SBL has been released six times, each time as one commit that a
 clean checkout with an empty build folder builds, signs off and hands off in
 one run. Release 1.0 signed off the frozen RTL and the static-binding ECO at
 1.0625 GHz (941 ps). Release 1.1 recovered the buffers that release 1.0's
 layout spent on no real path, release 1.2 added the 1.125 GHz grade (889 ps)
 on the same layout, release 1.3 signed off the top at that grade, and
-release 1.4 recovered scan wire and hold buffers. The RTL has stayed frozen
-at commit ``9318531`` through all five (specification, section "RTL
+release 1.4 recovered scan wire and hold buffers, and release 1.5 held the
+bank clock lead at the top's SRAMs on the routed layout. The RTL has stayed
+frozen at commit ``9318531`` through all six (specification, section "RTL
 freeze"). The targets of the current release against its measured figures
 stand in the README, section "Targets and measured results".
+
+Release 1.5
+===========
+
+Release 1.5 holds the bank clock lead at the top's SRAMs to the
+specification's 35 ps on the routed layout, which release 1.4 missed (31.7
+ps at the VLAN table), with the RTL, testbench, ECO patches, constraints,
+margins, port budgets, outlines, pins, macro placement, power grid and
+floorplan of release 1.4. It is commit ``06afd84``. On that commit, in a
+clean checkout whose build folder started empty, the layout targets built
+both levels, frozen and ECO, ``make signoff`` ran the ``signoff`` command
+with ``--record`` on all eight configurations and the own checks and flat
+timing at both grades, ``make release`` ran ``signoff run --release`` on
+each configuration, and ``make handoff`` built and checked the hand-off
+views, all from the same build (run ``release_1_5``, run record "Release
+1.5: the bank clock lead at the top's SRAMs"; the lead's cause and the
+trials in the run record "Bank clock lead at the top's SRAMs"). Every figure in this section comes from run
+``release_1_5``. The verdicts of ``make signoff`` stand in the README,
+section "Sign-off of release 1.5", and ``make release`` gave these.
+
+.. code-block:: text
+
+   SIGNOFF PASS sbl_way: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sbl_way_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sbl_way_1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sbl: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS sbl_way_eco_1125: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL sbl_eco (not signed off): 29 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS sbl_1125: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF FAIL sbl_eco_1125 (not signed off): 29 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults
+
+The lead was never lost on the layout: the top's tree stage, which sets the
+SRAM branch's delay, priced the branch's long net to the VLAN table at
+9.3 ps, with the clock root's wide rule, where it extracted at 18.6 ps, and
+read a lead of 49.2 ps that the routed layout gave as 31.7 ps. No step after
+the tree moved it by more than the change of estimate. The layout flow
+changed in these ways.
+
+* The top's tree stage sets the SRAM branch's delay on estimates that
+  foretell extraction from the platform's extraction rules, and the branch's
+  delay cells drive their nets at the default width. Its lead at the VLAN
+  table was foretold at 47.5 ps and extracted at 48.7 ps; four delay cells
+  stand in the branch against six.
+* The route stage of both levels, the first to see extracted wires,
+  measures every SRAM's lead at the fast corner and stops the build under
+  35 ps. ``make sram-lead-self-test`` sees that check fail on each level's
+  routed database with its floor above the measured lead.
+* Each SRAM's lead, with the clock arrivals along the SRAM's and the first
+  register's clock paths, is reported at the tree, after each step of the
+  route stage and at the ECO and finish stages.
+
+The partition's routed DEFs, LEF and Liberty views equal release 1.4's byte
+for byte. The figures of the top that changed are compared with release
+1.4's below, at 941 ps unless 889 ps is named.
+
+=============================================  ====================  ====================  ====================
+Figure                                         Release 1.4           Release 1.5           Condition of 1.5
+=============================================  ====================  ====================  ====================
+Bank clock lead at FF, top, partition          31.7, 48.4 ps         48.7, 48.4 ps         at least 35 ps
+Sign-off setup (SS), top, 941 and 889 ps       +68.1, +16.1 ps       +92.3, +40.3 ps       no lower
+Sign-off hold (FF), top                        +7.6 ps               +6.6 ps               within 5 ps
+Flat setup (SS) and hold (FF), 941 ps          +90.9, +8.8 ps        +82.1, +9.4 ps        within 5 ps, or path
+Flat setup (SS) and hold (FF), 889 ps          +38.9, +8.8 ps        +30.1, +9.4 ps        within 5 ps, or path
+Hold buffers, top                              154                   133                   at most 154
+Hold buffers on shift paths, top               80                    84                    at most 80 (missed)
+Scan wire, top                                 49,630 um             49,803 um             at most 49,630 (missed)
+SLVT share, top, chip                          6.0, 6.2%             7.1, 6.7%             no higher (missed)
+Routed wire, top                               336,158 um            334,086 um
+Routed cells, top                              21,440                21,291                no more
+Power at 889 ps, chip (estimate)               278.60 mW             278.59 mW             no more
+Static IR drop summed, 941 and 889 ps          2.46, 2.60%           2.46, 2.60%           no more
+Port registers from their mean, SS and FF      11.6, 11.7 ps         12.9, 11.3 ps         within 30 ps
+=============================================  ====================  ====================  ====================
+
+Section 5 of the run record of release 1.5 explains by its path each slack that
+fell by more than 5 ps: the top's internal setup (+53.5 to +40.3 ps at
+889 ps) and flat setup (-8.8 ps) on the stash's order logic, the descriptor
+class (+169.7 to +143.6 ps) on ``desc_data[3]``'s input wire, and hold into
+the partitions (+35.4 to +29.9 ps) on the partition offset. The ECO ran
+again by its script on the same partition database with the same result (0
+cells, 5 nets, proved equal). Coverage, mutants and the throughput figures
+equal release 1.4's. Three figures are worse than release 1.4's against
+this release's condition that they hold: the top's hold buffers on shift
+paths, its scan wire and its SLVT share (section "Known limitations of the
+layout"). They stay open with the items listed in the README, section
+"Sign-off of release 1.5".
 
 Release 1.4
 ===========
@@ -778,10 +865,11 @@ with ``--record`` write their figures to ``runs/signoff.csv``, so a rebuild
 that leaves that file unchanged has repeated the release's recorded figures.
 The layout sessions run with ``NUM_CORES`` threads (8 by default). The release
 runs used the default, and a layout is known to repeat byte for byte at the
-same thread count. Release 1.4's run took about two and a half hours with the
-commands and job counts listed in section 1 of ``runs/release_1_4.rst``.
-Releases 1.0 and 1.1 sign off four configurations at 941 ps, and releases 1.2
-to 1.4 eight, at both grades. Each release's run record lists the exact
+same thread count (release 1.5's top layout equals that of its trial ``t2``).
+Release 1.5's run took about two and a half hours with the commands and job
+counts listed in section 1 of its run record. Releases 1.0 and 1.1 sign off
+four configurations at 941 ps, and releases 1.2 to 1.5 eight, at both
+grades. Each release's run record lists the exact
 commands of its run.
 
 Known limitations of the layout
@@ -796,7 +884,8 @@ specification, section "Known limitations of the verification".
 Top scan wire
 -------------
 
-The top's scan wire (nets that load a scan input) is 49,630 um, against a
+The top's scan wire (nets that load a scan input) is 49,803 um in release
+1.5 (49,630 um in release 1.4, on the same chains and order), against a
 target of 34,000 um (1.25 times release 1.0's 27,276 um), and 67,644 um in
 release 1.3. Three orders were tried (run ``release_1_4_trials``, trials
 ``t1`` to ``t3``); the best figure is 48,842 um, in trial ``t8`` on an
@@ -812,7 +901,9 @@ Top shift-path hold buffers
 ---------------------------
 
 The top's hold buffers on shift paths rose from 49 to 80 in release 1.4,
-against the condition that the new scan order not raise them. 73 of them
+against the condition that the new scan order not raise them, and to 84 in
+release 1.5, whose route stage added 43 on shift paths against 39 on the
+same chains (``scripts/shift_path_holds.py``). 73 of them
 stand between two clock leaves (19 of 49 in release 1.3): the top's tree now
 has 401 leaves against 292, on the placement made without the chains, and
 the chains change leaf 399 times against 321. The leaf path over the
@@ -821,6 +912,17 @@ leaves' middles links leaves whatever their clock arrival (67 with release
 (trial ``t11``) gave 84 and was not adopted (run ``release_1_4``, section 3,
 and ``release_1_4_trials``, section 6). The partition's fell from 24 to
 13, and the top's hold buffers as a whole from 205 to 154.
+
+Top SLVT share
+--------------
+
+The top's SLVT share rose from 6.0% in release 1.4 to 7.1% in release 1.5
+(chip 6.2 to 6.7%, limit 32%). The tree stage leaves about the same LVT and
+SLVT cells in both releases; the route stage's setup repair of release 1.5
+resized 2,883 gates and inserted 96 buffers, against 2,466 and 203, and left
+1,770 LVT and 1,508 SLVT cells against 1,351 and 1,276. The top recovers no
+power after its setup repair (the partition does), so nothing takes those
+cells back to RVT where their paths have slack. Not tried.
 
 Delay cells on the read-data outputs
 ------------------------------------
@@ -861,7 +963,11 @@ levels in run ``release_1_4``) stands for it.
 Top setup at 889 ps
 -------------------
 
-The top's sign-off setup at 889 ps is +16.1 ps (+52.6 ps in release 1.3), on
+The top's sign-off setup at 889 ps is +40.3 ps in release 1.5, on the
+stash's order logic (``u_learn.u_stash.g_entry[0].stamp_q[0]`` to
+``order[6][1]``), which the repairs built with smaller cells than in release
+1.4 (run ``release_1_5``, section 5). In release 1.4 it was +16.1 ps (+52.6
+ps in release 1.3), on
 the input path from ``lrn_valid`` to ``u_lrn_queue.level_q[5]``, an input
 with a 420 ps budget from the registers' mean arrival. The setup repair maps
 that cone anew on the new placement and leaves it above its 5 ps margin.

@@ -159,3 +159,24 @@ release_1_4,sbl,sign-off,68.1,0.0,7.6,,0,3886.4
 release_1_4,sbl_1125,sign-off,16.1,0.0,7.6,,0,3886.4
 release_1_4,sbl_eco,sign-off,68.1,0.0,7.6,,0,3886.4
 release_1_4,sbl_eco_1125,sign-off,16.1,0.0,7.6,,0,3886.4
+release_1_5,sbl_way,placement,68.4,0.0,-11.5,,,1120.3
+release_1_5,sbl_way,global route,49.1,0.0,-11.2,22,,1120.3
+release_1_5,sbl_way,clock tree,24.2,0.0,8.1,,,1152.8
+release_1_5,sbl_way,detailed route,30.7,0.0,7.0,0,,1156.0
+release_1_5,sbl_way,eco,30.7,0.0,8.3,,,1156.2
+release_1_5,sbl_way,finish,30.5,0.0,8.4,,0,1156.2
+release_1_5,sbl,placement,43.3,0.0,-5.4,,,3810.5
+release_1_5,sbl,global route,37.7,0.0,-5.4,109,,3810.5
+release_1_5,sbl,clock tree,20.8,0.0,7.4,,,3850.3
+release_1_5,sbl,detailed route,21.8,0.0,-2.6,0,,3868.6
+release_1_5,sbl,eco,21.8,0.0,8.3,,,3868.8
+release_1_5,sbl,finish,21.8,0.0,8.3,,0,3868.8
+release_1_5,sbl_way_eco,eco,30.5,0.0,8.4,,0,1156.2
+release_1_5,sbl_way,sign-off,127.8,0.0,8.7,,0,1156.2
+release_1_5,sbl_way_1125,sign-off,75.8,0.0,8.7,,0,1156.2
+release_1_5,sbl_way_eco,sign-off,127.4,0.0,8.7,,0,1156.2
+release_1_5,sbl_way_eco_1125,sign-off,75.8,0.0,8.7,,0,1156.2
+release_1_5,sbl,sign-off,92.3,0.0,6.6,,0,3868.8
+release_1_5,sbl_1125,sign-off,40.3,0.0,6.6,,0,3868.8
+release_1_5,sbl_eco,sign-off,92.3,0.0,6.6,,0,3868.8
+release_1_5,sbl_eco_1125,sign-off,40.3,0.0,6.6,,0,3868.8

@@ -921,8 +921,11 @@ The top's SLVT share rose from 6.0% in release 1.4 to 7.1% in release 1.5
 SLVT cells in both releases; the route stage's setup repair of release 1.5
 resized 2,883 gates and inserted 96 buffers, against 2,466 and 203, and left
 1,770 LVT and 1,508 SLVT cells against 1,351 and 1,276. The top recovers no
-power after its setup repair (the partition does), so nothing takes those
-cells back to RVT where their paths have slack. Not tried.
+power after its setup repair (the partition does). A trial after the release
+(``t7``: release 1.5 with the partition's power recovery at the top) left
+the LVT and SLVT cells as they were (1,770 and 1,508) and gave 150 hold
+buffers, 82 on shift paths, and 49,779 um of scan wire, so it was not
+adopted; no other way of taking those cells back to RVT was tried.
 
 Delay cells on the read-data outputs
 ------------------------------------

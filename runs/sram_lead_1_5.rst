@@ -215,8 +215,16 @@ it lose it: the lead at SS grew from 44.3 to 83.5 ps at the VLAN table, and
 the top's worst setup path is not among them (+40.3 ps at 889 ps). The hold
 buffers on SRAM inputs are as in release 1.4 (0, 0 and 1).
 
-Two figures of ``t2`` are over release 1.4's: 84 hold buffers on shift paths
-against 80, and 49,803 um of top scan wire against 49,630 um. The chains'
+After the release run, trial ``t7`` (the release with the partition's power
+recovery after the route stage's setup repair turned on at the top) routed
+with a lead of 47.0 ps, 150 hold buffers (82 on shift paths), 49,779 um of
+scan wire and the same 1,770 LVT and 1,508 SLVT cells as the release; it
+was not adopted.
+
+Three figures of ``t2``, and of the release, are worse than release 1.4's:
+84 hold buffers on shift paths against 80, 49,803 um of top scan wire against
+49,630 um, and a top SLVT share of 7.1% against 6.0% (run record "Release
+1.5: the bank clock lead at the top's SRAMs", section 4). The chains'
 order and the tree stage's 72 hold buffers (40 on shift paths) are the same
 as release 1.4's; the difference comes from the route stage (43 shift-path
 buffers against 39). Of the 77 scan inputs that end such chains in ``t2``,

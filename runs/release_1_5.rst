@@ -32,13 +32,14 @@ again: the RTL, the testbench and the ECO patches are release 1.4's, and
 
 The RTL, testbench, ECO patches, constraints, uncertainty, OCV, margins,
 port budgets, outlines, pins, pin order, macro placement, power grid and the
-top's floorplan are release 1.4's. The commits after release 1.4 change the
-layout flow (the top's SRAM branch set on estimates from the extraction
-rules with its delay cells at the default width; each SRAM's lead reported
-at every stage; the route stage of both levels stops under 35 ps; run
-record "Bank clock lead at the top's SRAMs"), add a hook of the layout tool
-in ``tools/`` and ``scripts/shift_path_holds.py``, and correct two run
-records. The partition's routed DEFs, LEF and Liberty views equal release
+top's floorplan are release 1.4's. The commits between release 1.4 and
+this one change the layout flow (the top's SRAM branch set on estimates from
+the extraction rules with its delay cells at the default width; each SRAM's
+lead reported at every stage; the route stage of both levels stops under
+35 ps; run record "Bank clock lead at the top's SRAMs"), add a hook of the
+layout tool in ``tools/``, and correct two run records;
+``scripts/shift_path_holds.py``, a diagnosis that the build does not run,
+came after it. The partition's routed DEFs, LEF and Liberty views equal release
 1.4's byte for byte (``cmp``), so every partition figure is release 1.4's.
 The top's routed DEFs equal those of trial ``t2`` byte for byte.
 

@@ -723,14 +723,15 @@ Power with the workload, ECO layouts (estimate)                59.6 mW a partiti
 SHA-256 of ``manifest.sha256``, run ``release_1_5``            ``09decd453f7b6b1a96f0b8c85d1041e61e616df420c28830ec683e0dbc29fde2``
 =============================================================  ====================================================================
 
-The ECO changes 0 cells and reroutes 5 nets in each partition (the 4 nets
-of the patch and one neighbour's wire that the router moved), 20 for the
-block's four instances, and leaves the top's own database unchanged. The top
-with the ECO partition is SIGNOFF OPEN on two checks, each a tool row of the
-pending list: the sign-off's frozen check cannot judge the top, since its
-start would equal its final layout, and the goals on the size of the change
-rest on that check's figures. ``make eco-top-frozen`` stands in and shows the top's DEF
-equal to the frozen one and its GDS unchanged outside ``sbl_way``.
+The ECO's changed instances are 0 cells added, removed or resized, 1 spare cell
+connected and 5 nets rerouted a partition (the 4 nets of the patch and one
+neighbour's wire that the router moved), 4 spares and 20 nets in the chip; top
+none, as the top's own database is unchanged. The top with the ECO partition is
+SIGNOFF OPEN on two checks, each a tool row of the pending list: the sign-off's
+frozen check cannot judge the top, since its start would equal its final
+layout, and the goals on the size of the change rest on that check's figures.
+``make eco-top-frozen`` stands in and shows the top's DEF equal to the frozen
+one and its GDS unchanged outside ``sbl_way``.
 
 Not checked
 -----------

@@ -341,9 +341,9 @@ Learn command and status
 
 A command is transferred at each rising edge of ``clk`` at which
 ``lrn_valid`` and ``lrn_ready`` are both high. The sender need not hold
-``lrn_valid`` for any cycle in which ``lrn_ready`` is low. ``lrn_ready`` is low
-whenever the queue cannot take one more command, and it may fall before the
-queue holds 128. No accepted command is lost except by a core reset.
+``lrn_valid`` for any cycle in which ``lrn_ready`` is low. Outside reset and
+the clearing pass, ``lrn_ready`` is low exactly when the queue holds 128
+commands. No accepted command is lost except by a core reset.
 
 Each accepted command gives exactly one status, in command order, as a
 one-cycle pulse on ``lst_valid``. There is no ready, so the receiver must take
@@ -444,11 +444,13 @@ write data until then. ``apb_ready`` is high for one cycle per transfer, and
 Every register lies in the core domain, so every transfer crosses the
 handshake of the specification, section 8. The request is raised at the end
 of the setup phase when the crossing is idle, and a transfer that the core
-answers has at least 3 wait states. A register access on an idle crossing has
-exactly 3. More wait
-states come when the transfer follows another closely, waits for the core to
-finish an abandoned access, or starts an entry or VLAN operation, which
-completes only when the operation is done.
+answers has at least 3 wait states. A register access has exactly 3 when at
+least one ``pclk`` cycle separates its setup phase from the previous
+transfer's ``apb_ready``, that transfer did not time out, and no reset acts
+during it or ends within the 4 ``pclk`` cycles before its setup phase. More
+wait states come when the transfer follows another closely, waits for the
+core to finish an abandoned access, or starts an entry or VLAN operation,
+which completes only when the operation is done.
 
 A transfer ends with ``apb_slverr`` in the three cases below, and in no other.
 Unmapped offsets, writes to read-only registers and unused operation codes
@@ -465,11 +467,14 @@ give no error.
      - in the 64th cycle of the access phase (63 wait states)
      - a write may still take effect later
    * - core reset during the transfer
-     - no later than the fourth ``pclk`` cycle after ``rst_n`` falls
+     - no later than the fourth ``pclk`` cycle after the first ``clk`` edge
+       that samples ``rst_n`` low
      - none that survives the core reset
    * - core in reset at the start
      - after 1 wait state, or 2 when the transfer starts in the first
-       ``pclk`` cycle with ``presetn`` high
+       ``pclk`` cycle with ``presetn`` high. In the first ``pclk`` cycle with
+       ``presetn`` high, a transfer may instead be served when ``rst_n`` rises
+       during its setup phase.
      - none
 
 A transfer whose answer arrives first ends normally, even when a core reset
@@ -550,6 +555,11 @@ exactly.
        write in some cycle between the start of its setup phase and its
        ``apb_ready``, so the testbench must place each step within that
        interval, shifted by a whole number of periods.
+   * - epoch step or LEASE_LIMIT write against a command, drain attempt or
+       aging step
+     - Each probe and aging read judges expiry with the values of its own
+       compare cycle, so one search may see some entries before the change
+       and others after it.
    * - probes and lookups sharing the key register
      - A probe enters the key register only in a cycle with no descriptor in
        c0, so lookups are never delayed. Learning stops while descriptors

@@ -28,12 +28,13 @@ CI_DIR  := $(BUILD)/ci
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: function eco-function eco-directed eco-directed-self-test model-python sbl_way-place eq-sbl_way-synth eq-sbl_way-scan early floorplan-check
+ci: function entry-flags eco-function eco-directed eco-directed-self-test model-python sbl_way-place eq-sbl_way-synth eq-sbl_way-scan early floorplan-check
 
 # lock, design description, testbench, coverage and mutants of the top at
 # both grades and of the partition at 941 ps; the partition's testbench at
-# 889 ps; the lock of every ECO configuration. The faults of the aged count
-# run in make signoff.
+# 889 ps; the lock of every ECO configuration. Coverage and mutants of the
+# top also run its directed testbench of the entry registers. The planted
+# faults run in make signoff.
 function:
 	@mkdir -p $(CI_DIR)
 	$(SIGNOFF) run signoff/sbl_way.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/sbl_way.function

@@ -54,7 +54,7 @@ RESET_GRADE_RTL    ?= rtl
 .PHONY: scan-shift scan-shift-self-test scan-shift-top scan-shift-top-self-test \
   floorplan-routed floorplan-routed-self-test slvt-share slvt-share-self-test ir-sum ir-sum-self-test \
   reset-4state reset-4state-self-test own-checks own-checks-self-test hold-buffers hold-buffers-self-test \
-  ir-sum-1125 reset-grade reset-grade-self-test
+  ir-sum-1125 reset-grade reset-grade-self-test entry-flags
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -139,6 +139,14 @@ reset-grade:
 
 reset-grade-self-test:
 	RESET_GRADE_WORK=$(abspath $(OWN_CHECK_DIR))/reset_grade scripts/reset_grade.sh --self-test
+
+# ----------------------------------------------------------------------------
+# Entry registers across both resets
+# ----------------------------------------------------------------------------
+# The directed testbench in the four-state simulator at both grades. The
+# sign-off's planted fault entry_fail_not_reset is its failing input.
+entry-flags:
+	ENTRY_FLAGS_WORK=$(abspath $(OWN_CHECK_DIR))/entry_flags scripts/entry_flags.sh
 
 # ----------------------------------------------------------------------------
 # All own checks

@@ -81,7 +81,16 @@ gated_by = ["u_apb.u_sync_ack.stage2"]
 reason   = "held until the request falls; sampled after the synchronised acknowledge"
 
 # ----------------------------------------------------------------------------
-# Faults of the aged count
+# Directed testbench of the entry registers across both resets
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top       = "sbl_entry_flags_tb"
+files     = ["tests/sbl_entry_flags_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=entry_flags"]
+
+# ----------------------------------------------------------------------------
+# Faults planted in the RTL
 # ----------------------------------------------------------------------------
 # CNT_AGED counts the entries that the aging pass and drains delete, and not
 # an add's overwrite of an expired entry (specification, sections "Register
@@ -96,6 +105,16 @@ fails = "bench:run/test=aging"
 name  = "add_counted_aged"
 patch = "tests/cases/fault_add_counted_aged.patch"
 fails = "bench:run/test=aging"
+
+# ENTRY_CMD reads 0x0 after a core reset (specification, sections "Register
+# map" and "Effect of each reset"). The fault keeps the ecc_fail flag of the
+# last entry read through the reset, and the directed testbench must fail on
+# it.
+[[fault]]
+name    = "entry_fail_not_reset"
+patch   = "tests/cases/fault_entry_fail_not_reset.patch"
+command = "make entry-flags"
+says    = "ENTRY_CMD after the core reset"
 
 # ----------------------------------------------------------------------------
 # Netlist structure

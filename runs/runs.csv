@@ -180,3 +180,11 @@ release_1_5,sbl,sign-off,92.3,0.0,6.6,,0,3868.8
 release_1_5,sbl_1125,sign-off,40.3,0.0,6.6,,0,3868.8
 release_1_5,sbl_eco,sign-off,92.3,0.0,6.6,,0,3868.8
 release_1_5,sbl_eco_1125,sign-off,40.3,0.0,6.6,,0,3868.8
+entry_flags,sbl_way,sign-off,127.8,0.0,8.7,,0,1156.2
+entry_flags,sbl_way_1125,sign-off,75.8,0.0,8.7,,0,1156.2
+entry_flags,sbl_way_eco,sign-off,127.4,0.0,8.7,,0,1156.2
+entry_flags,sbl_way_eco_1125,sign-off,75.8,0.0,8.7,,0,1156.2
+entry_flags,sbl,sign-off,92.3,0.0,6.6,,0,3868.8
+entry_flags,sbl_1125,sign-off,40.3,0.0,6.6,,0,3868.8
+entry_flags,sbl_eco,sign-off,92.3,0.0,6.6,,0,3868.8
+entry_flags,sbl_eco_1125,sign-off,40.3,0.0,6.6,,0,3868.8
